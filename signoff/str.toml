@@ -1,0 +1,39 @@
+include = "signoff/str.limits.toml"
+design = "design.json"
+
+# axi_clk is the chip's divide-by-two of clk, edge-aligned at the pins
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/str_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/str_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[power]
+workload = "test=workload"

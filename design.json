@@ -51,7 +51,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/str_model.py",
+  "model": "model/generate_cases.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "Makefile", "sdc": ["constraints/str_func.sdc"]},

@@ -303,7 +303,7 @@ A reset of ``axi_clk`` alone keeps them.
    * - 0x050
      - ``LOCK_THRESHOLD``
      - RW
-     - 0x010
+     - 0x00C
      - [11:0] signed threshold of the lock metric
    * - 0x054
      - ``BLOCK_INFO``
@@ -384,6 +384,12 @@ register unchanged. Bits outside the fields read 0. ``TRACK_NOW`` reads
 ``irq`` is ``DONE`` and ``IRQ_EN``, registered on ``axi_clk``. A start that is
 taken clears ``DONE`` and ``STOPPED``.
 
+The reset values of the gain table and the lock threshold lock the loop
+within about 3,000 symbols at 2 and 4 samples a symbol for an input of about
+28 LSB rms on each component (QPSK and 16APSK, 12 to 20 dB). The loop gain
+scales with the square of the input level, so set the table for the level
+that the channel filter delivers.
+
 .. list-table:: Gain table reset values
    :header-rows: 1
 
@@ -392,20 +398,20 @@ taken clears ``DONE`` and ``STOPPED``.
      - ``KI``
      - ``DWELL``
    * - 0
-     - 4
-     - 10
-     - 6
+     - 0
+     - 8
+     - 8
    * - 1
-     - 5
-     - 12
+     - 0
+     - 9
      - 7
    * - 2
-     - 6
-     - 14
+     - 1
+     - 10
      - 8
    * - 3
-     - 7
-     - 16
+     - 1
+     - 11
      - 8
 
 Requests that meet

@@ -322,7 +322,8 @@ tie. It is updated as entries are written. After the last pass the score unit
 reads entries 0 to H - 1 of the table, where H is the number of hypotheses
 scored, and sets the runner-up to the largest entry whose index differs from
 the best by more than two, again the lowest index winning a tie. The
-runner-up is valid only if such an entry exists (so never for H of 3 or less).
+runner-up is valid only if such an entry exists (so never for H of 3 or less),
+and otherwise ``RUNNER_UP`` and ``RUNNER_UP_SCORE`` read 0.
 A running update alone would lose entries on the rising slope of a peak.
 
 Entries at and above H keep the values of an earlier sweep.
@@ -379,8 +380,8 @@ sweep.
 Coarse and fine search
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With a full block at 2 samples a symbol, the correlation peak is only about
-8e-5 of the step wide, so 512 hypotheses cannot cover the search range at
+With a full block at 2 samples a symbol, the correlation peak falls to half
+its power about 7.2e-5 of the step from its centre, so 512 hypotheses cannot cover the search range at
 full resolution. You search in two sweeps over one captured block:
 
 1. Set ``KEEP_BLOCK`` so that the replay bank is not swapped out.
@@ -392,7 +393,10 @@ full resolution. You search in two sweeps over one captured block:
 The line of a block of L samples at step s falls to half its power at a
 relative step error of ``0.443 * 4s / L``. For at most 3 dB of straddle loss
 the increment must not exceed ``3.54 * s^2 / L``. The table gives that
-largest increment in units of 2^-23 at the slow end of each search.
+largest increment in units of 2^-23 at the slow end of each search. At
+exactly 2 or 4 samples a symbol the hypothesis on the rate needs no
+interpolation while its neighbours do, which costs them about 1 dB more, so
+the loss there can reach 4 dB.
 
 .. list-table:: Largest step increment for 3 dB straddle loss (units of 2^-23)
    :header-rows: 1
@@ -551,16 +555,21 @@ previous on-time interpolant and the mid-symbol interpolant between them:
 
    e_k = (I_{k-1} - I_k) I_{mid} + (Q_{k-1} - Q_k) Q_{mid}
 
-(22 bits signed). With the shifts ``KP`` and ``KI`` of the gain entry in force,
-the loop computes
+(22 bits signed), taken from the 10-bit interpolants as they appear at the
+pins. With the shifts ``KP`` and ``KI`` of the gain entry in force, the loop
+computes
 
 .. math::
 
-   v = e_k \gg KP, \qquad A = \mathrm{sat}_{24}(A + (e_k \gg KI)), \qquad
-   s = \mathrm{clamp}(s_0 + A + v, \; 0\mathrm{x}300000, \; 0\mathrm{x}A00000)
+   v = \mathrm{rs}(e_k, KP), \qquad A' = \mathrm{sat}_{24}(A + \mathrm{rs}(e_k, KI)),
+   \qquad s = \mathrm{clamp}(s_0 + A' + v, \; 0\mathrm{x}300000, \; 0\mathrm{x}A00000)
 
-where A is the 24-bit signed integrator, s0 is ``TRACK_STEP`` and all shifts
-are arithmetic. A late strobe gives a negative error and a smaller step.
+where A is the 24-bit signed integrator and A' its new value, s0 is the
+``TRACK_STEP`` sampled at the last restart, and ``rs(e, n)`` is the rounding
+shift ``(e + 2^(n-1)) >> n`` for n of 1 or more and e itself for n = 0. The
+shifts round because a plain arithmetic shift adds half an LSB of bias to
+every error, which the integrator turns into a timing offset. A late strobe
+gives a negative error and a smaller step.
 
 An on-time interpolant at the east pins in cycle t gives its products in
 cycle t + 1, the error in t + 2, the shifted terms in t + 3, and the new
@@ -577,8 +586,9 @@ For each on-time interpolant with a Gardner error, the lock metric is
 
    m_k = (|I_k| + |Q_k|) - (|I_{mid}| + |Q_{mid}|)
 
-The detector sums m over a dwell of ``2^DWELL`` errors of the entry in force.
-At the end of a dwell, with ``avg = sum >> DWELL``:
+The detector sums m in a 27-bit signed register over a dwell of ``2^DWELL``
+errors of the entry in force. At the end of a dwell, with the arithmetic shift
+``avg = sum >> DWELL``:
 
 - if ``avg >= LOCK_THRESHOLD``, the entry steps to the next one, or, at entry
   3, stays and sets the lock flag;

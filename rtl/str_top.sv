@@ -330,6 +330,7 @@ module str_top #(
     logic             scan_start;
     logic [9:0]       scan_count;
     logic             scan_done;
+    logic [3:0]       sweep_shift;
 
     str_sweep #(
         .LANES (LANES)
@@ -342,6 +343,7 @@ module str_top #(
         .first_step        (first_step),
         .step_increment    (step_increment),
         .replay_length     (replay_length),
+        .score_shift       (score_shift),
         .sweep_request     (sweep_request),
         .sweep_taken       (sweep_taken),
         .sweep_bank        (sweep_bank),
@@ -370,7 +372,8 @@ module str_top #(
         .param_error_set   (param_error_set),
         .busy_error_set    (busy_error_set),
         .pass_cycles       (pass_cycles),
-        .best_step         (best_step)
+        .best_step         (best_step),
+        .sweep_shift       (sweep_shift)
     );
 
     // Replay and the lane feed
@@ -445,7 +448,7 @@ module str_top #(
         .lane_bre      (lane_bre),
         .lane_bim      (lane_bim),
         .dpower        (sweep_bank_dpower),
-        .score_shift   (score_shift),
+        .score_shift   (sweep_shift),
         .unload_done   (unload_done),
         .scan_start    (scan_start),
         .scan_count    (scan_count),

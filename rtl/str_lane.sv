@@ -1,0 +1,282 @@
+// Search lane
+
+module str_lane #(
+    parameter int INDEX = 0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        active,
+    input  logic        pass_start,
+    input  logic [3:0]  pass_length,
+    input  logic        step_load,
+    input  logic [3:0]  step_lane,
+    input  logic [23:0] step_value,
+    input  logic        feed_valid,
+    input  logic [15:0] feed_sample,
+    output logic        credit,
+    output logic        done,
+    output logic [31:0] sum_re,
+    output logic [31:0] sum_im,
+    output logic [31:0] sum_bre,
+    output logic [31:0] sum_bim
+);
+
+    localparam int DEPTH = 8;
+
+    // Tabulate the weight m(256 - m), which maps smaller than its product
+    localparam logic [255:0][14:0] WEIGHTS = weight_table();
+
+    logic        gated_clk;
+    logic        load_this;
+    logic [23:0] step;
+
+    logic [DEPTH-1:0][15:0] buffer;
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic [3:0]  buffer_count;
+    logic        push;
+    logic        pop;
+
+    logic [13:0] remaining;
+    logic [1:0]  deficit;
+    logic [1:0]  need;
+    logic        produce;
+    logic [15:0] window_old;
+    logic [15:0] window_new;
+    logic [7:0]  fraction;
+    logic [24:0] ahead;
+    logic [1:0]  phase;
+
+    logic              interpolant_valid;
+    logic              interpolant_negate;
+    logic signed [7:0] interpolant_i;
+    logic signed [7:0] interpolant_q;
+    logic [7:0]        interpolant_fraction;
+
+    logic              term_valid;
+    logic              term_negate;
+    logic [15:0]       term_power;
+    logic [14:0]       term_weight;
+
+    logic               drained;
+    logic               realign;
+    logic signed [28:0] power_next;
+    logic signed [28:0] power_other;
+    logic signed [27:0] weight_next;
+    logic signed [27:0] weight_other;
+
+    // Gate the lane off while it is inactive
+    assign load_this = step_load && step_lane == 4'(INDEX);
+
+    str_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (active || load_this),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // Load the trial step
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= '0;
+        end else if (load_this) begin
+            step <= step_value;
+        end
+    end
+
+    // Interpolate when the window holds x(n) and x(n+1)
+    // The deficit counts the samples still to pop before the window reaches the
+    // current interpolant. This is the lane's only single-cycle loop, so the advance
+    // comes straight from the register that holds the next position.
+    assign produce = deficit == 2'd0;
+    assign need    = produce ? ahead[24:23] : deficit;
+    assign push    = feed_valid && active;
+    assign pop     = buffer_count != 4'd0 && need != 2'd0;
+
+    // Buffer the fed samples
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer        <= '0;
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            buffer_count  <= '0;
+            credit        <= 1'b0;
+        end else if (pass_start) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            buffer_count  <= '0;
+            credit        <= 1'b0;
+        end else begin
+            if (push) begin
+                buffer[write_pointer] <= feed_sample;
+                write_pointer         <= write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+            buffer_count <= buffer_count + 4'(push) - 4'(pop);
+            credit       <= pop;
+        end
+    end
+
+    // Step the position and the window
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining  <= '0;
+            deficit    <= 2'd2;
+            window_old <= '0;
+            window_new <= '0;
+            fraction   <= '0;
+            ahead      <= '0;
+            phase      <= '0;
+        end else if (pass_start) begin
+            remaining <= {pass_length, 10'd0};
+            deficit   <= 2'd2;
+            fraction  <= '0;
+            ahead     <= {1'b0, step};
+            phase     <= '0;
+        end else begin
+            deficit <= need - 2'(pop);
+            if (pop) begin
+                remaining  <= remaining - 14'd1;
+                window_old <= window_new;
+                window_new <= buffer[read_pointer];
+            end
+            if (produce) begin
+                fraction <= ahead[22:15];
+                ahead    <= 25'(ahead[22:0]) + 25'(step);
+            end
+            if (produce || realign) begin
+                phase <= phase + 2'd1;
+            end
+        end
+    end
+
+    // Interpolate linearly between x(n) and x(n+1)
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            interpolant_valid    <= 1'b0;
+            interpolant_negate   <= 1'b0;
+            interpolant_i        <= '0;
+            interpolant_q        <= '0;
+            interpolant_fraction <= '0;
+        end else begin
+            interpolant_valid <= produce && !pass_start;
+            if (produce) begin
+                interpolant_negate   <= phase[0] ^ phase[1];
+                interpolant_i        <= interpolate(window_old[15:8], window_new[15:8], fraction);
+                interpolant_q        <= interpolate(window_old[7:0], window_new[7:0], fraction);
+                interpolant_fraction <= fraction;
+            end
+        end
+    end
+
+    // Square the interpolant and look up its weight
+    // A lane that ends on an odd count sends one zero term after its last interpolant,
+    // so that the rotating sums below come to rest with RE and BRE in front.
+    assign drained = remaining == 14'd0 && deficit != 2'd0 && !interpolant_valid;
+    assign realign = drained && phase[0];
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_valid  <= 1'b0;
+            term_negate <= 1'b0;
+            term_power  <= '0;
+            term_weight <= '0;
+        end else begin
+            term_valid <= (interpolant_valid || realign) && !pass_start;
+            if (interpolant_valid || realign) begin
+                term_negate <= interpolant_negate;
+                term_power  <= interpolant_valid ? power(interpolant_i, interpolant_q) : 16'd0;
+                term_weight <= interpolant_valid ? WEIGHTS[interpolant_fraction] : 15'd0;
+            end
+        end
+    end
+
+    // Correlate the power and the weight against the line
+    // Each interpolant updates RE or IM in turn, so the two sums of each kind swap
+    // places on every term and a single adder serves both. The sums are kept to the
+    // widths that a full block at the slowest legal step can reach.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_next   <= '0;
+            power_other  <= '0;
+            weight_next  <= '0;
+            weight_other <= '0;
+        end else if (pass_start) begin
+            power_next   <= '0;
+            power_other  <= '0;
+            weight_next  <= '0;
+            weight_other <= '0;
+        end else if (term_valid) begin
+            power_next   <= power_other;
+            weight_next  <= weight_other;
+            if (term_negate) begin
+                power_other  <= power_next - 29'(term_power);
+                weight_other <= weight_next - 28'(term_weight);
+            end else begin
+                power_other  <= power_next + 29'(term_power);
+                weight_other <= weight_next + 28'(term_weight);
+            end
+        end
+    end
+
+    assign sum_re  = 32'(power_next);
+    assign sum_im  = 32'(power_other);
+    assign sum_bre = 32'(weight_next);
+    assign sum_bim = 32'(weight_other);
+
+    // Report the end of the pass once the pipeline has drained
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done <= 1'b0;
+        end else if (pass_start) begin
+            done <= 1'b0;
+        end else begin
+            done <= drained && !phase[0] && !term_valid;
+        end
+    end
+
+    function automatic logic signed [7:0] interpolate(
+        input logic signed [7:0] base,
+        input logic signed [7:0] next,
+        input logic [7:0]        position
+    );
+        logic signed [8:0]  factor;
+        logic signed [8:0]  difference;
+        logic signed [17:0] product;
+        factor     = 9'(position);
+        difference = 9'(next) - 9'(base);
+        product    = 18'(factor) * 18'(difference) + 18'sd128;
+        return base + 8'(product >>> 8);
+    endfunction
+
+    // Square each part once for every set bit, which halves the partial products
+    function automatic logic [15:0] power(
+        input logic signed [7:0] in_phase,
+        input logic signed [7:0] quadrature
+    );
+        logic [7:0]  size_i;
+        logic [7:0]  size_q;
+        logic [15:0] row_i;
+        logic [15:0] row_q;
+        logic [15:0] total;
+        size_i = in_phase[7] ? 8'(-in_phase) : 8'(in_phase);
+        size_q = quadrature[7] ? 8'(-quadrature) : 8'(quadrature);
+        total  = '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            row_i = (16'(size_i >> (bit_index + 1)) << (2 * bit_index + 2)) | (16'd1 << (2 * bit_index));
+            row_q = (16'(size_q >> (bit_index + 1)) << (2 * bit_index + 2)) | (16'd1 << (2 * bit_index));
+            total = total + (size_i[bit_index] ? row_i : 16'd0) + (size_q[bit_index] ? row_q : 16'd0);
+        end
+        return total;
+    endfunction
+
+    function automatic logic [255:0][14:0] weight_table();
+        for (int m = 0; m < 256; m++) begin
+            weight_table[m] = 15'(m * (256 - m));
+        end
+    endfunction
+
+endmodule

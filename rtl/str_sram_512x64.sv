@@ -1,0 +1,42 @@
+// Capture SRAM, 512 x 64
+
+module str_sram_512x64 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [8:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata
+);
+
+    logic [63:0] macro_rdata;
+
+    // Tie off the bit masks and the BIST port
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_rdata),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // Register the read data at the macro pins
+    // The macro's output leaves about 0.7 ns at the slow corner, so nothing may sit
+    // between A_DOUT and this register, and it has neither reset nor enable.
+    always_ff @(posedge clk) begin
+        rdata <= macro_rdata;
+    end
+
+endmodule

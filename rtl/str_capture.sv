@@ -35,38 +35,38 @@ module str_capture (
     localparam logic [1:0] FULL  = 2'd1;
     localparam logic [1:0] SWEEP = 2'd2;
 
-    logic            in_block;
-    logic            block_complete;
-    logic [13:0]     position;
-    logic [3:0]      block_length;
-    logic [47:0]     word_low;
-    logic            capture_empty;
-    logic            accept;
-    logic            first_sample;
-    logic            last_sample;
-    logic            last_write;
-    logic            drop;
+    logic              in_block;
+    logic              block_complete;
+    logic [13:0]       position;
+    logic [3:0]        block_length;
+    logic [47:0]       word_low;
+    logic              capture_empty;
+    logic              accept;
+    logic              first_sample;
+    logic              last_sample;
+    logic              last_write;
+    logic              drop;
 
-    logic [7:0]      previous_i;
-    logic [7:0]      previous_q;
+    logic [7:0]        previous_i;
+    logic [7:0]        previous_q;
     logic signed [8:0] difference_i;
     logic signed [8:0] difference_q;
-    logic            term_valid;
-    logic            term_last;
-    logic [16:0]     term;
-    logic [26:0]     dpower_sum;
-    logic            dpower_store;
-    logic            dpower_bank;
-    logic [16:0]     bank0_dpower;
-    logic [16:0]     bank1_dpower;
+    logic              term_valid;
+    logic              term_last;
+    logic [16:0]       term;
+    logic [26:0]       dpower_sum;
+    logic              dpower_store;
+    logic              dpower_bank;
+    logic [16:0]       bank0_dpower;
+    logic [16:0]       bank1_dpower;
 
-    logic [1:0][1:0] state;
-    logic [1:0][1:0] state_full;
-    logic [1:0][1:0] state_swap;
-    logic [1:0][1:0] state_next;
-    logic            capture_next;
-    logic            replay_next;
-    logic            take;
+    logic [1:0][1:0]   state;
+    logic [1:0][1:0]   state_full;
+    logic [1:0][1:0]   state_swap;
+    logic [1:0][1:0]   state_next;
+    logic              capture_next;
+    logic              replay_next;
+    logic              take;
 
     // Register the input samples
     always_ff @(posedge clk or negedge rst_n) begin
@@ -122,7 +122,7 @@ module str_capture (
         end
     end
 
-    // Pack four samples a word, oldest in the low bits
+    // Pack four samples a word
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_low    <= '0;
@@ -145,7 +145,7 @@ module str_capture (
         end
     end
 
-    // Form the difference power term of each sample after the first
+    // Form the difference terms
     assign difference_i = 9'($signed(in_i)) - 9'($signed(previous_i));
     assign difference_q = 9'($signed(in_q)) - 9'($signed(previous_q));
 
@@ -167,7 +167,7 @@ module str_capture (
         end
     end
 
-    // Sum the first 1,024 samples and store D with the bank
+    // Store D with the bank
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dpower_sum   <= '0;
@@ -222,7 +222,7 @@ module str_capture (
         end
     end
 
-    // Take a pending start on a full replay bank, and end a sweep
+    // Take a start, end a sweep
     always_comb begin
         state_next  = state_swap;
         replay_next = !capture_next;
@@ -234,7 +234,7 @@ module str_capture (
         end
     end
 
-    // Hold both bank states and the capture bank in one register
+    // Hold the bank states
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= {EMPTY, EMPTY};

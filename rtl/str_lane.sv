@@ -24,9 +24,6 @@ module str_lane #(
 
     localparam int DEPTH = 8;
 
-    // Tabulate the weight m(256 - m), which maps smaller than its product
-    localparam logic [255:0][14:0] WEIGHTS = weight_table();
-
     logic        gated_clk;
     logic        load_this;
     logic [23:0] step;
@@ -172,7 +169,7 @@ module str_lane #(
         end
     end
 
-    // Square the interpolant and look up its weight
+    // Square the interpolant and form its weight
     // A lane that ends on an odd count sends one zero term after its last interpolant,
     // so that the rotating sums below come to rest with RE and BRE in front.
     assign drained = remaining == 14'd0 && deficit != 2'd0 && !interpolant_valid;
@@ -189,12 +186,12 @@ module str_lane #(
             if (interpolant_valid || realign) begin
                 term_negate <= interpolant_negate;
                 term_power  <= interpolant_valid ? power(interpolant_i, interpolant_q) : 16'd0;
-                term_weight <= interpolant_valid ? WEIGHTS[interpolant_fraction] : 15'd0;
+                term_weight <= interpolant_valid ? weight(interpolant_fraction) : 15'd0;
             end
         end
     end
 
-    // Correlate the power and the weight against the line
+    // Correlate against the line
     // Each interpolant updates RE or IM in turn, so the two sums of each kind swap
     // places on every term and a single adder serves both. The sums are kept to the
     // widths that a full block at the slowest legal step can reach.
@@ -227,7 +224,7 @@ module str_lane #(
     assign sum_bre = 32'(weight_next);
     assign sum_bim = 32'(weight_other);
 
-    // Report the end of the pass once the pipeline has drained
+    // Report the end of the pass
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             done <= 1'b0;
@@ -252,7 +249,7 @@ module str_lane #(
         return base + 8'(product >>> 8);
     endfunction
 
-    // Square each part once for every set bit, which halves the partial products
+    // Square each part with one row for every set bit, which halves the partial products.
     function automatic logic [15:0] power(
         input logic signed [7:0] in_phase,
         input logic signed [7:0] quadrature
@@ -273,10 +270,18 @@ module str_lane #(
         return total;
     endfunction
 
-    function automatic logic [255:0][14:0] weight_table();
-        for (int m = 0; m < 256; m++) begin
-            weight_table[m] = 15'(m * (256 - m));
+    // Form m(256 - m) as 16384 - (m - 128)^2, which maps smaller than the product.
+    function automatic logic [14:0] weight(input logic [7:0] position);
+        logic [7:0]  size;
+        logic [14:0] row;
+        logic [14:0] total;
+        size  = position[7] ? position - 8'd128 : 8'd128 - position;
+        total = '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            row   = (15'(size >> (bit_index + 1)) << (2 * bit_index + 2)) | (15'd1 << (2 * bit_index));
+            total = total + (size[bit_index] ? row : 15'd0);
         end
+        return 15'd16384 - total;
     endfunction
 
 endmodule

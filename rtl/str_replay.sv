@@ -112,7 +112,7 @@ module str_replay #(
         end
     end
 
-    // Issue when a sample is buffered and every active lane has a credit
+    // Issue on credit from every active lane
     // Inactive lanes are left out, so a short last pass cannot stall on a lane
     // whose clock is off.
     always_comb begin
@@ -144,7 +144,7 @@ module str_replay #(
         end
     end
 
-    // Send each sample down the corridor through two registers
+    // Send samples down the corridor
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             feed_stage1_valid  <= 1'b0;

@@ -34,6 +34,7 @@ module str_score #(
 
     logic        gated_clk;
     logic        working;
+    logic [16:0] dpower_held;
 
     // Unload sequence
     logic                 unloading;
@@ -92,7 +93,7 @@ module str_score #(
     logic        read_far_stage2;
     logic        read_far_stage3;
 
-    // Gate the unit off between unloads, scans and table reads
+    // Gate the idle unit off
     assign working = sweep_begin || unload_start || scan_start || table_request || table_busy
         || unloading || sums_valid || corrected_valid || rounded_valid || |last_stage || unload_done
         || scanning || scan_done || sram_enable || read_table_stage2 || read_scan_stage2 || read_scan_stage3
@@ -104,6 +105,17 @@ module str_score #(
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
+
+    // Hold a local copy of D
+    // D comes from the capture unit across the block and stays still during a sweep,
+    // so a register here keeps that wire out of the multiply stage.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dpower_held <= '0;
+        end else begin
+            dpower_held <= dpower;
+        end
+    end
 
     // Step through the lanes, one a cycle
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -124,7 +136,7 @@ module str_score #(
         end
     end
 
-    // Select with a one-hot AND-OR, which maps smaller than a decoded multiplexer
+    // Select with a one-hot AND-OR, which maps smaller than a decoded multiplexer.
     always_comb begin
         selected_re  = '0;
         selected_im  = '0;
@@ -138,30 +150,30 @@ module str_score #(
         end
     end
 
-    // Select the lane's sums and round the weight sums to B
+    // Select the sums and round B
     // A lane holds RE and IM to 29 bits and BRE and BIM to 28 bits, so B fits in
     // 16 bits and the corrected sums in 31 bits.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sums_valid   <= 1'b0;
-            sums_entry   <= '0;
-            sums_re      <= '0;
-            sums_im      <= '0;
-            bias_re <= '0;
-            bias_im <= '0;
+            sums_valid <= 1'b0;
+            sums_entry <= '0;
+            sums_re    <= '0;
+            sums_im    <= '0;
+            bias_re    <= '0;
+            bias_im    <= '0;
         end else begin
             sums_valid <= |(unload_select & lane_active);
             if (unloading) begin
-                sums_entry   <= unload_entry;
-                sums_re      <= 30'(selected_re);
-                sums_im      <= 30'(selected_im);
-                bias_re <= round_weight(selected_bre);
-                bias_im <= round_weight(selected_bim);
+                sums_entry <= unload_entry;
+                sums_re    <= 30'(selected_re);
+                sums_im    <= 30'(selected_im);
+                bias_re    <= round_weight(selected_bre);
+                bias_im    <= round_weight(selected_bim);
             end
         end
     end
 
-    // Add the interpolation loss back to the line sums
+    // Add the loss back
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             corrected_valid <= 1'b0;
@@ -172,8 +184,8 @@ module str_score #(
             corrected_valid <= sums_valid;
             if (sums_valid) begin
                 corrected_entry <= sums_entry;
-                corrected_re    <= correct(sums_re, bias_re, dpower);
-                corrected_im    <= correct(sums_im, bias_im, dpower);
+                corrected_re    <= correct(sums_re, bias_re, dpower_held);
+                corrected_im    <= correct(sums_im, bias_im, dpower_held);
             end
         end
     end
@@ -195,7 +207,7 @@ module str_score #(
         end
     end
 
-    // Mark the end of the unload after the last lane's write
+    // Mark the end of the unload
     // The mark runs down a register chain beside the pipeline, so it also ends an
     // unload whose last lanes are inactive.
     assign last_select = unload_select[LANES-1];
@@ -229,7 +241,7 @@ module str_score #(
         end
     end
 
-    // Hold table reads until the unload has written its last entry
+    // Hold reads behind the unload
     assign table_go = table_request && !table_busy && !unload_start && !unloading && last_stage[2:0] == 3'd0
         && !rounded_valid;
     assign scan_go  = scanning && scan_issue != scan_count && !table_go && !rounded_valid;
@@ -304,7 +316,7 @@ module str_score #(
         end
     end
 
-    // Answer the table read straight from the read register at the macro
+    // Answer table reads
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             table_ack <= 1'b0;
@@ -343,7 +355,7 @@ module str_score #(
         end
     end
 
-    // Keep the largest entry more than two away from the best
+    // Rank the runner-up
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             runner_valid <= 1'b0;
@@ -395,7 +407,7 @@ module str_score #(
         return shifted[15:0];
     endfunction
 
-    // Square each part once for every set bit, which halves the partial products
+    // Square each part with one row for every set bit, which halves the partial products.
     function automatic logic [31:0] magnitude(
         input logic signed [15:0] real_part,
         input logic signed [15:0] imaginary_part

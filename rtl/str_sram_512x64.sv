@@ -33,8 +33,8 @@ module str_sram_512x64 (
     );
 
     // Register the read data at the macro pins
-    // The macro's output leaves about 0.7 ns at the slow corner, so nothing may sit
-    // between A_DOUT and this register, and it has neither reset nor enable.
+    // Keep logic, reset and enable off this register, because the macro's
+    // clock-to-output time leaves about 0.7 ns of the period at the slow corner.
     always_ff @(posedge clk) begin
         rdata <= macro_rdata;
     end

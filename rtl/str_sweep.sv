@@ -85,22 +85,22 @@ module str_sweep #(
     logic               count_error;
     logic               first_error;
 
-    logic [9:0]  pass_base;
-    logic [9:0]  lanes_left;
-    logic [3:0]  load_lane;
-    logic [23:0] running_step;
-    logic [2:0]  settle;
-    logic        lanes_finished;
+    logic [9:0]       pass_base;
+    logic [9:0]       lanes_left;
+    logic [3:0]       load_lane;
+    logic [23:0]      running_step;
+    logic [2:0]       settle;
+    logic             lanes_finished;
     logic [LANES-1:0] done_held;
-    logic [15:0] pass_counter;
+    logic [15:0]      pass_counter;
 
-    // Take the start after any stop of the same command
+    // Order stop before start
     assign waiting = state == CHECK_PRODUCT || state == CHECK_SUM || state == CHECK_RANGE || state == PENDING;
     assign running = state == LOAD || state == START || state == RUN || state == UNLOAD;
     assign cancel  = stop_cmd && waiting;
     assign accept  = start_cmd && (state == IDLE || cancel);
 
-    // Share one multiplier between the start check and the best step
+    // Share one multiplier
     // A count outside 1 to 512 is refused on its own, so nine bits of the last
     // index are enough to form the last step exactly.
     assign multiplier        = state == BEST_PRODUCT ? best_index : 9'(count_held - 10'd1);
@@ -177,17 +177,17 @@ module str_sweep #(
                 sweep_shift    <= score_shift;
             end
 
-            // Return a bank that was taken for a start that is no longer pending
+            // Return a bank taken for a cancelled start
             if (sweep_taken && (state != PENDING || cancel)) begin
                 sweep_end <= 1'b1;
             end
 
-            // Note a stop for the end of the running pass
+            // Note a stop
             if (stop_cmd && running) begin
                 stop_seen <= 1'b1;
             end
 
-            // Cancel a waiting start, or restart it for a start in the same command
+            // Cancel or restart a waiting start
             if (cancel) begin
                 sweep_request <= 1'b0;
                 if (accept) begin
@@ -244,7 +244,7 @@ module str_sweep #(
                         end
                     end
 
-                    // Load the steps of the active lanes, one lane a cycle
+                    // Load the lane steps
                     LOAD: begin
                         for (int lane = 0; lane < LANES; lane++) begin
                             lane_active[lane] <= lanes_left > 10'(lane);
@@ -265,7 +265,7 @@ module str_sweep #(
                         state      <= RUN;
                     end
 
-                    // Wait for every active lane to take its last interpolant
+                    // Wait for the active lanes
                     // The lanes' done of the last pass reaches here two registers late, so it is
                     // ignored for the first few cycles of the pass.
                     RUN: begin
@@ -325,7 +325,7 @@ module str_sweep #(
         end
     end
 
-    // Check the lanes' end of pass from registered copies
+    // Register the lanes' done
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_held      <= '0;

@@ -122,6 +122,7 @@ module str_tb;
 
     // Sample sources
     logic       block_valid = 1'b0;
+    logic       block_gaps = 1'b0;
     logic [7:0] block_i = '0;
     logic [7:0] block_q = '0;
     logic       track_active;
@@ -226,6 +227,8 @@ module str_tb;
     logic        ready_guard = 1'b0;
     longint      ready_guard_from = 0;
     longint      ready_guard_to = 0;
+    longint      reset_fall_cycle = 0;
+    longint      reset_release_cycle = 0;
 
     task automatic fail(input string message);
         $display("BENCH FAIL: %s", message);
@@ -293,18 +296,45 @@ module str_tb;
         endcase
     endfunction
 
+    // Idle cycles after a sample of a block, about one sample in 32 and 1 to 8 cycles long
+    function automatic int gap_length(input int index);
+        logic [31:0] hash;
+        hash = 32'(index + 7) * 32'h2545F491;
+        hash = hash ^ (hash >> 13);
+        hash = hash * 32'h9E3779B1;
+        hash = hash ^ (hash >> 16);
+        if (hash[4:0] != 5'd0) return 0;
+        return 1 + int'(hash[10:8]);
+    endfunction
+
     task automatic drive_block(input int source, input int count);
+        logic [15:0] junk;
+        int          idle_count;
+        idle_count = 0;
         for (int index = 0; index < count; index++) begin
             @(negedge clk);
             block_valid = 1'b1;
             block_i = block_sample(source, index)[15:8];
             block_q = block_sample(source, index)[7:0];
             last_sample_cycle = cycle;
+
+            // Put junk on the sample inputs while smp_valid is low
+            if (block_gaps && index < count - 1) begin
+                for (int idle = 0; idle < gap_length(index); idle++) begin
+                    @(negedge clk);
+                    junk = block_sample(SOURCE_NOISE, MAX_SAMPLES + 8 * index + idle);
+                    block_valid = 1'b0;
+                    block_i = junk[15:8];
+                    block_q = junk[7:0];
+                    idle_count++;
+                end
+            end
         end
         @(negedge clk);
         block_valid = 1'b0;
         block_i = '0;
         block_q = '0;
+        if (block_gaps) $display("[%0d] block of %0d samples with %0d idle cycles inside", cycle, count, idle_count);
     endtask
 
     task automatic idle_cycles(input int count);
@@ -393,6 +423,27 @@ module str_tb;
             rst_n = 1'b1;
             ready_guard_to = cycle + 6;
         end
+        while (cycle <= ready_guard_to) @(negedge clk);
+        ready_guard = 1'b0;
+        expect_symbols_cleared("after a core reset");
+    endtask
+
+    // Pulse rst_n for whole clk cycles, falling just after a clk edge at which axi_clk rises (phase 1) or falls (phase 0)
+    task automatic pulse_core_reset_cycles(input int width, input logic axi_phase);
+        do begin
+            @(posedge clk);
+            #(period_ns / 10.0);
+        end while (axi_clk != axi_phase);
+        rst_n = 1'b0;
+        reset_fall_cycle = cycle;
+        ready_guard_from = cycle + 3;
+        ready_guard_to = cycle + 1000000;
+        ready_guard = 1'b1;
+        repeat (width) @(posedge clk);
+        #(period_ns / 10.0);
+        rst_n = 1'b1;
+        reset_release_cycle = cycle;
+        ready_guard_to = cycle + 6;
         while (cycle <= ready_guard_to) @(negedge clk);
         ready_guard = 1'b0;
         expect_symbols_cleared("after a core reset");
@@ -702,6 +753,46 @@ module str_tb;
 
     // Tracking tests
 
+    longint symbol_count = 0;
+    longint last_symbol_cycle = 0;
+
+    always @(negedge clk) begin
+        if (sym_valid) begin
+            symbol_count++;
+            last_symbol_cycle = cycle;
+        end
+    end
+
+    // Once TRACK_EN clears, only interpolants of samples already taken may leave, within 15 cycles
+    localparam int TRACK_DRAIN = 15;
+    localparam int HOLD_CYCLES = 1500;
+
+    task automatic check_track_stop(input string name);
+        longint     symbols_before;
+        longint     response;
+        logic [9:0] held_i;
+        logic [9:0] held_q;
+
+        symbols_before = symbol_count;
+        idle_cycles(500);
+        if (symbol_count - symbols_before < 100) fail($sformatf("%s: only %0d outputs while samples flow", name, symbol_count - symbols_before));
+        write_register(ADDRESS_CTRL, CTRL_CAPTURE);
+        response = axi.write_response_cycle;
+        while (cycle <= response + TRACK_DRAIN) @(negedge clk);
+        if (last_symbol_cycle > response + TRACK_DRAIN) fail($sformatf("%s: output at cycle %0d, %0d cycles after TRACK_EN was written", name, last_symbol_cycle, last_symbol_cycle - response));
+        $display("%s: last output %0d cycles after the write that cleared TRACK_EN was taken, %0d after its response",
+                 name, last_symbol_cycle - axi.write_data_cycle, last_symbol_cycle - response);
+
+        held_i = sym_i;
+        held_q = sym_q;
+        repeat (HOLD_CYCLES) begin
+            @(negedge clk);
+            if (sym_valid || sym_strobe) fail($sformatf("%s: sym_valid or sym_strobe at cycle %0d with tracking off", name, cycle));
+            if (sym_i != held_i || sym_q != held_q) fail($sformatf("%s: sym_i or sym_q changed at cycle %0d with tracking off", name, cycle));
+        end
+        $display("%s: outputs held for %0d cycles with samples flowing", name, HOLD_CYCLES);
+    endtask
+
     task automatic test_track(input string name);
         logic [31:0] status;
 
@@ -726,6 +817,14 @@ module str_tb;
         if ((status & STATUS_OVERRUN) != 0) fail("TRACK_OVERRUN set");
         if (((status & STATUS_LOCK) != 0) != sym_lock) fail("STATUS LOCK differs from sym_lock");
         if (sym_lock && status[14:13] != 2'd3) fail("locked with a gain entry other than 3");
+
+        phase({name, ": clear TRACK_EN while samples flow"});
+        block_gaps = 1'b1;
+        fork
+            drive_block(SOURCE_NOISE, 3000);
+            check_track_stop(name);
+        join
+        block_gaps = 1'b0;
     endtask
 
     // Start and swap test
@@ -858,8 +957,9 @@ module str_tb;
         load_reference(SOURCE_MAIN, int'(case_main[11]));
         compare_reference_with_case(case_main, "r2_count");
 
-        phase("r2: capture the r2_count block");
+        phase("r2: capture the r2_count block with idle cycles inside");
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
+        block_gaps = 1'b1;
         capture_case_block(case_main, SOURCE_MAIN);
 
         phase("r2: fill the table with an earlier sweep");
@@ -932,10 +1032,22 @@ module str_tb;
         fine_last = longint'(case_other[2]) + (longint'(case_other[4]) - 1) * longint'($signed(case_other[3][23:0]));
         if (longint'(case_other[2]) > coarse_best || fine_last < coarse_best) fail("r3: the fine sweep does not cover the coarse best");
 
-        phase("r3: capture with KEEP_BLOCK");
+        // A short block goes first, so that the r3 block is written to bank 1 and replayed from all of its macros
+        phase("r3: short block into bank 0 with KEEP_BLOCK");
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_KEEP | CTRL_IRQ);
+        write_register(ADDRESS_CAPTURE_LENGTH, 32'd2);
+        drive_block(SOURCE_NOISE, 2048);
+        idle_cycles(BLOCK_GAP);
+        expect_status(STATUS_BANKS, bank_fields(1, 0, 1), "KEEP_BLOCK does not hold an empty replay bank");
+
+        phase("r3: capture the r3 block into bank 1 with idle cycles inside");
+        write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
+        block_gaps = 1'b1;
         capture_case_block(case_main, SOURCE_MAIN);
-        expect_status(STATUS_BANKS, bank_fields(1, 0, 1), "r3 block captured");
+        block_gaps = 1'b0;
+        expect_status(STATUS_BANKS, bank_fields(0, 1, 0), "r3 block captured into bank 1");
+        expect_register(ADDRESS_BLOCK_INFO, (case_main[0] << 4) | 32'h2, "BLOCK_INFO after the r3 block");
+        write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_KEEP | CTRL_IRQ);
 
         phase("r3: coarse sweep while a second block arrives");
         configure_from_case(case_main);
@@ -944,10 +1056,10 @@ module str_tb;
         drive_block(SOURCE_NOISE, 1024);
         finish_sweep(sweep_limit(int'(case_main[4]), int'(case_main[1]) * 1024), 1'b0, "r3_coarse");
         check_case_results(case_main, "r3_coarse");
-        expect_status(STATUS_BANKS, bank_fields(1, 1, 1), "KEEP_BLOCK holds the replay bank");
-        expect_register(ADDRESS_BLOCK_INFO, case_main[0] | 32'h10, "BLOCK_INFO with both blocks");
+        expect_status(STATUS_BANKS, bank_fields(1, 1, 0), "KEEP_BLOCK holds the replay bank");
+        expect_register(ADDRESS_BLOCK_INFO, (case_main[0] << 4) | 32'h1, "BLOCK_INFO with both blocks");
 
-        phase("r3: fine sweep on the kept block");
+        phase("r3: fine sweep of the whole block in bank 1");
         run_case_sweep(case_other, "r3_fine");
         $display("r3: fine best step 0x%06h, coarse best 0x%06h", case_other[10], case_main[10]);
         check_true_rate(case_other, R3_SAMPLES_PER_SYMBOL, "r3_fine");
@@ -955,7 +1067,7 @@ module str_tb;
         phase("r3: release the block");
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
         idle_cycles(8);
-        expect_status(STATUS_BANKS, bank_fields(0, 1, 0), "swap after KEEP_BLOCK clears");
+        expect_status(STATUS_BANKS, bank_fields(1, 0, 1), "swap after KEEP_BLOCK clears");
     endtask
 
     // Table reads during unloads
@@ -986,8 +1098,9 @@ module str_tb;
         passes = (count + lanes - 1) / lanes;
         if (passes > 64) fail("r5 case has more than 64 passes");
 
-        phase("r5: capture and fill the table");
+        phase("r5: capture with idle cycles inside and fill the table");
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
+        block_gaps = 1'b1;
         capture_case_block(case_main, SOURCE_MAIN);
         run_reference_sweep(1, case_main[2][23:0], case_main[3][23:0], count, (case_main[5] == 15) ? 14 : int'(case_main[5]) + 1, "earlier sweep");
         for (int h = 0; h < count; h++) earlier_table[h] = expected_table[h];
@@ -1054,7 +1167,56 @@ module str_tb;
 
     // Reset tests
 
+    // Start a write of FIRST_STEP and pulse rst_n offset cycles later (earlier when negative), then check where the write went
+    task automatic reset_during_write(input int width, input logic axi_phase, input int offset, output int outcome);
+        logic [1:0]  response;
+        longint      handshake;
+        string       when;
+
+        write_register(ADDRESS_COUNT, 32'd77);
+        write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_TRACK | CTRL_IRQ);
+        fork
+            begin
+                idle_cycles((offset < 0) ? -offset : 0);
+                axi.write_access(ADDRESS_FIRST_STEP, 32'hABCDEF, 4'hF, 0, 0, 0, response);
+            end
+            begin
+                idle_cycles((offset > 0) ? offset : 0);
+                pulse_core_reset_cycles(width, axi_phase);
+            end
+        join
+        wait_ready();
+
+        // Classify by the later of the two handshakes; the slave may still take one in the first three cycles
+        handshake = axi.write_address_cycle;
+        if (axi.write_data_cycle > handshake) handshake = axi.write_data_cycle;
+        when = $sformatf("rst_n of %0d cycles in axi_clk phase %0d at offset %0d from a write", width, axi_phase, offset);
+        if (handshake <= reset_fall_cycle + 3) begin
+            if (response != OKAY && response != SLVERR) fail($sformatf("write in flight at the %s answered %0d", when, response));
+            outcome = (response == SLVERR) ? 1 : 0;
+        end else if (handshake > reset_release_cycle + 6) begin
+            if (response != OKAY) fail($sformatf("write taken after the %s answered %0d", when, response));
+            expect_register(ADDRESS_FIRST_STEP, 32'hABCDEF, {"FIRST_STEP written after the ", when});
+            write_register(ADDRESS_FIRST_STEP, 32'h400000);
+            outcome = 2;
+        end else begin
+            fail($sformatf("write taken at cycle %0d inside the %s", handshake, when));
+        end
+        check_reset_values($sformatf("after the %s", when));
+
+        // The next access works
+        write_register(ADDRESS_COUNT, 32'd300);
+        expect_register(ADDRESS_COUNT, 32'd300, {"COUNT after the ", when});
+        write_register(ADDRESS_COUNT, 32'd1);
+    endtask
+
     task automatic test_r6();
+        int          outcome;
+        int          previous;
+        int          outcomes [3];
+        string       outcome_names [3];
+        string       sequence_text;
+        string       edge_name;
         logic [31:0] value;
         logic [31:0] read_value;
         logic [1:0]  write_response;
@@ -1108,6 +1270,33 @@ module str_tb;
         end
         $display("r6: writes in flight at rst_n: %0d SLVERR, %0d OKAY", errors, answered);
         if (errors == 0 || answered == 0) fail("rst_n rounds did not give both outcomes");
+
+        // Outcomes: 0 answered OKAY before the reset, 1 answered SLVERR, 2 taken after the reset
+        outcome_names = '{"O", "S", "A"};
+        for (int axi_phase = 1; axi_phase >= 0; axi_phase--) begin
+            edge_name = (axi_phase == 1) ? "rising" : "falling";
+            phase({"r6: one-cycle rst_n falling with axi_clk ", edge_name, ", a write in flight"});
+            outcomes = '{0, 0, 0};
+            sequence_text = "";
+            previous = 2;
+            for (int offset = -12; offset < 12; offset++) begin
+                reset_during_write(1, 1'(axi_phase), offset, outcome);
+                if (outcome > previous) fail($sformatf("a later reset at offset %0d gave an earlier outcome", offset));
+                previous = outcome;
+                outcomes[outcome]++;
+                sequence_text = {sequence_text, outcome_names[outcome]};
+            end
+            $display("r6: offsets -12 to 11 gave %s (A taken after the reset, S SLVERR, O OKAY before it)", sequence_text);
+            if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0) fail("one-cycle resets did not give every outcome");
+
+            phase({"r6: 20-cycle rst_n falling with axi_clk ", edge_name, ", a write in flight"});
+            sequence_text = "";
+            for (int offset = -24; offset < 12; offset += 3) begin
+                reset_during_write(20, 1'(axi_phase), offset, outcome);
+                sequence_text = {sequence_text, outcome_names[outcome]};
+            end
+            $display("r6: offsets -24 to 9 in steps of 3 gave %s", sequence_text);
+        end
 
         phase("r6: accesses waiting when the core reset ends");
         fork
@@ -1205,7 +1394,48 @@ module str_tb;
         $display("r7: %s refused", what);
     endtask
 
+    // A start that waits for a block, then STOP cancels it
+    task automatic expect_waiting_start(input string what);
+        start_sweep();
+        expect_status(32'h00FF, STATUS_PENDING, what);
+        write_register(ADDRESS_COMMAND, COMMAND_STOP);
+        expect_status(32'h00F7, 32'h0, {what, ", after STOP"});
+    endtask
+
+    // Values of COUNT - 1 that set each of bits 0 to 8, alone and together
+    localparam int LIMIT_COUNTS = 13;
+    localparam int LIMIT_COUNT [LIMIT_COUNTS] = '{2, 3, 4, 5, 8, 9, 17, 33, 65, 129, 257, 302, 512};
+
+    // Put the last step exactly at a limit, then one unit beyond it, for both signs of STEP_INCREMENT
+    task automatic check_last_step_limits(input int count);
+        longint span;
+        longint increment;
+        longint first;
+
+        span = longint'(STEP_MAX) - longint'(STEP_MIN);
+        write_register(ADDRESS_COUNT, 32'(count));
+
+        // Rising steps end at STEP_MAX
+        increment = span / longint'(count - 1) - longint'(count % 7);
+        first = longint'(STEP_MAX) - longint'(count - 1) * increment;
+        write_register(ADDRESS_STEP_INCREMENT, 32'(increment) & 32'hFFFFFF);
+        write_register(ADDRESS_FIRST_STEP, 32'(first));
+        expect_waiting_start($sformatf("count %0d, last step at STEP_MAX", count));
+        write_register(ADDRESS_FIRST_STEP, 32'(first + 1));
+        expect_refusal($sformatf("count %0d, last step one above STEP_MAX", count));
+
+        // Falling steps end at STEP_MIN
+        increment = -(span / longint'(2 * (count - 1)) + longint'(count % 5));
+        first = longint'(STEP_MIN) - longint'(count - 1) * increment;
+        write_register(ADDRESS_STEP_INCREMENT, 32'(increment) & 32'hFFFFFF);
+        write_register(ADDRESS_FIRST_STEP, 32'(first));
+        expect_waiting_start($sformatf("count %0d, last step at STEP_MIN", count));
+        write_register(ADDRESS_FIRST_STEP, 32'(first - 1));
+        expect_refusal($sformatf("count %0d, last step one below STEP_MIN", count));
+    endtask
+
     task automatic test_r7();
+        longint      begin_cycle;
         int          count;
         int          hypotheses;
         logic [23:0] first;
@@ -1224,6 +1454,10 @@ module str_tb;
             expect_refusal($sformatf("first step 0x%06h, increment 0x%06h, count %0d", REFUSAL_FIRST[index], REFUSAL_INCREMENT[index], REFUSAL_COUNT[index]));
         end
 
+        phase("r7: last step at the limits for COUNT - 1 with each bit set");
+        for (int index = 0; index < LIMIT_COUNTS; index++) check_last_step_limits(LIMIT_COUNT[index]);
+        $display("r7: %0d counts accepted at both limits and refused one unit beyond", LIMIT_COUNTS);
+
         phase("r7: legal starts wait, STOP cancels them");
         configure_search(12, 24'h880000, 24'hFF0000, 10, 8);
         start_sweep();
@@ -1239,12 +1473,19 @@ module str_tb;
         write_register(ADDRESS_COMMAND, COMMAND_STOP);
         expect_status(32'h00F7, 32'h0, "second STOP of a waiting start");
 
+        // Wait as long as the cancelled sweep would take, so that a sweep that ran would have ended
         phase("r7: a block arrives with no start waiting");
         write_register(ADDRESS_CAPTURE_LENGTH, 32'd1);
         drive_block(SOURCE_NOISE, 1024);
-        idle_cycles(BLOCK_GAP);
+        begin_cycle = cycle;
+        while (cycle - begin_cycle < sweep_limit(2, 1024)) begin
+            @(negedge clk);
+            if (irq) fail("irq after a cancelled start");
+        end
         expect_status(32'h00FF | STATUS_BANKS, bank_fields(1, 0, 1), "block after cancelled starts");
-        if (irq) fail("irq after a cancelled start");
+        expect_register(ADDRESS_BEST, 32'h0, "BEST after cancelled starts");
+        expect_register(ADDRESS_PASS_CYCLES, 32'h0, "PASS_CYCLES after cancelled starts");
+        $display("r7: no sweep ran in %0d cycles after the block", cycle - begin_cycle);
 
         phase("r7: replay longer than the captured block");
         configure_search(2, 24'h800000, 24'h0, 1, 8);
@@ -1300,7 +1541,21 @@ module str_tb;
         load_reference(SOURCE_MAIN, int'(case_main[11]));
         compare_reference_with_case(case_main, "false_line");
 
-        phase("false_line: capture and sweep");
+        // Samples that are not captured must leave no trace in the next block's difference power
+        phase("false_line: samples with capture off, before and after a discarded partial block");
+        write_register(ADDRESS_CTRL, CTRL_IRQ);
+        block_gaps = 1'b1;
+        drive_block(SOURCE_NOISE, 400);
+        idle_cycles(BLOCK_GAP);
+        write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
+        drive_block(SOURCE_FULL_SCALE, 500);
+        write_register(ADDRESS_CTRL, CTRL_IRQ);
+        drive_block(SOURCE_NOISE, 400);
+        idle_cycles(BLOCK_GAP);
+        expect_status(STATUS_BANKS, bank_fields(0, 0, 0), "after samples with capture off");
+        expect_register(ADDRESS_DROPPED, 32'h0, "DROPPED after samples with capture off");
+
+        phase("false_line: capture with idle cycles inside and sweep");
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
         capture_case_block(case_main, SOURCE_MAIN);
         run_case_sweep(case_main, "false_line");

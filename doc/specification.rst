@@ -77,7 +77,7 @@ preset the tracking loop, which then runs on the live stream.
      - ``clk``
      - one for each lane, each bank, the score unit and the tracking path
 
-Parameter ``LANES`` sets the number of search lanes. It is 8 in this release
+Parameter ``LANES`` sets the number of search lanes. It is 6 in this release
 (see Size). The number of passes of a sweep is ``ceil(COUNT / LANES)``.
 
 Number formats
@@ -786,7 +786,7 @@ measured area and must then hold 54 +/- 2%.
      - bank 1 macros 0 to 2, R0 (pins south)
    * - corridor
      - 593 to 1,067
-     - lane feed, lanes 0 to 7 west to east, live sample path
+     - lane feed, lanes 0 to 5 west to east, live sample path
    * - strip A2
      - 1,067 to 1,258
      - bank 0 macros 3 to 5, MX
@@ -850,5 +850,9 @@ Size
 ----
 
 The plan is about 32,000 cells, of which the search lanes are the largest
-part. ``LANES`` may lie between 6 and 10 after trial synthesis. The count
-chosen and its reason are given in the run records.
+part, with ``LANES`` between 6 and 10 to be set after trial synthesis. Trial
+synthesis with 8 lanes gave 64,921 logic cells (buffers and ties aside),
+because the kit's cells are small two- and three-input gates. A lane is about
+4,000 cells, the score unit 8,400 and the tracking path 11,300. ``LANES`` is
+therefore set to 6, the count nearest the plan, and the design is neither cut
+nor padded to reach it. A sweep of 512 hypotheses then takes 86 passes.

@@ -241,7 +241,7 @@ def tracking_cases(writer):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     arguments = parser.parse_args()
 

@@ -1,7 +1,7 @@
 // Cassiabark-STR top
 
 module str_top #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic        clk,
     input  logic        axi_clk,

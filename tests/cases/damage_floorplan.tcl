@@ -1,0 +1,22 @@
+# Damaged floorplan for the floorplan check
+
+read_db build/flow/4_place.odb
+set block [ord::get_db_block]
+
+# Turn the first bank SRAM to R180, which no strip allows
+foreach inst [$block getInsts] {
+    if {[regexp {^u_bank0\.gen_sram\\?\[0\\?\]\.u_sram\.u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R180
+        $inst setPlacementStatus FIRM
+        puts "damage_floorplan: [$inst getName] turned to R180"
+    }
+}
+
+# Move one sample pin from the west edge to the north edge
+place_pin -pin_name {smp_valid} -layer Metal2 -location [list 100.0 [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]] \
+    -pin_size {0.26 1.0} -force_to_die_boundary
+puts "damage_floorplan: smp_valid moved to the north edge"
+
+file mkdir build/flow/tests
+write_db build/flow/tests/damaged.odb

@@ -21,7 +21,14 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 # Save the whole die
 # Without a window, save_image needs an explicit area.
 set image $build_dir/reports/[file rootname [file tail $database]].png
+if {[info exists ::env(IMAGE_OUT)]} {
+    set image $::env(IMAGE_OUT)
+}
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
 file mkdir [file dirname $image]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1600 $image
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width $width $image
 puts "image: $image"
 exit

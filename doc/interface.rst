@@ -181,9 +181,12 @@ reset notice is high.
      - SLVERR, no effect
    * - an access accepted while the core then enters reset, not yet answered
      - SLVERR
+   * - a write whose address or data alone was accepted before a core reset
+     - SLVERR once the other half is accepted
 
-An access takes about four ``axi_clk`` cycles from its last handshake to its
-response when the core is idle.
+A register access is answered two ``axi_clk`` cycles after its last
+handshake, and a read of the score table about six cycles after it when the
+table is idle.
 
 Registers
 ---------

@@ -170,7 +170,9 @@ n + 1. It is written to position ``p`` of the capture bank if the capture bank
 is ``EMPTY`` and ``CAPTURE_EN`` is 1 in that cycle, where ``p`` counts the
 samples of the block from 0. The first sample of a block sets ``p`` = 0 and
 samples the capture length. After position ``CAPTURE_LENGTH * 1024 - 1`` no
-further sample is written to that bank.
+further sample is written to that bank, and a sample that arrives before the
+bank has become ``FULL`` is counted as dropped. ``BLOCK_INFO`` shows a bank's
+captured length from the cycle in which the bank becomes ``FULL``.
 
 A valid sample that finds no ``EMPTY`` capture bank is not captured and
 increments ``DROPPED`` (saturating at 2^32 - 1). Samples that arrive while
@@ -605,7 +607,9 @@ Restart
 ~~~~~~~
 
 ``TRACK_LOAD``, the preset, and ``TRACK_EN`` going to 1 restart the tracking
-path. A restart clears ``phi``, the integrator, the window, the queue, the
+path. When ``TRACK_EN`` is cleared, the path takes no further samples, the
+interpolants of samples already taken still leave within 15 cycles, and the
+path then stops with its state held. A restart clears ``phi``, the integrator, the window, the queue, the
 detector's history, the lock detector (entry 0, lock flag clear) and the
 interpolants in flight, and sets the loop step to ``TRACK_STEP`` (limited as
 above). For the outputs to follow from the port, keep ``smp_valid`` low from

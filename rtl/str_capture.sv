@@ -53,7 +53,8 @@ module str_capture (
     logic signed [8:0] difference_q;
     logic              term_valid;
     logic              term_last;
-    logic [16:0]       term;
+    logic [15:0]       term_i;
+    logic [15:0]       term_q;
     logic [26:0]       dpower_sum;
     logic              dpower_store;
     logic              dpower_bank;
@@ -155,7 +156,8 @@ module str_capture (
             previous_q <= '0;
             term_valid <= 1'b0;
             term_last  <= 1'b0;
-            term       <= '0;
+            term_i     <= '0;
+            term_q     <= '0;
         end else begin
             if (accept) begin
                 previous_i <= in_i;
@@ -163,7 +165,8 @@ module str_capture (
             end
             term_valid <= accept && in_block && position[13:10] == 4'd0;
             term_last  <= accept && position[13:10] == 4'd0 && &position[9:0];
-            term       <= 17'(square(difference_i)) + 17'(square(difference_q));
+            term_i     <= square(difference_i);
+            term_q     <= square(difference_q);
         end
     end
 
@@ -179,7 +182,7 @@ module str_capture (
             if (first_sample) begin
                 dpower_sum <= '0;
             end else if (term_valid) begin
-                dpower_sum <= dpower_sum + 27'(term);
+                dpower_sum <= dpower_sum + 27'(term_i) + 27'(term_q);
             end
             dpower_store <= term_last;
             dpower_bank  <= capture_bank;

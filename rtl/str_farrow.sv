@@ -9,7 +9,6 @@ module str_farrow (
     input  logic [7:0] sample_q,
     input  logic       queue_load,
     input  logic       enter_valid,
-    input  logic       enter_from_queue,
     input  logic [9:0] enter_mu,
     input  logic       enter_strobe,
     output logic       out_valid,
@@ -78,32 +77,21 @@ module str_farrow (
         logic signed [8:0]  window_a1;
         logic signed [8:0]  window_a0;
 
-        logic signed [10:0] queue_a3;
-        logic signed [11:0] queue_a2;
-        logic signed [8:0]  queue_a1;
-        logic signed [8:0]  queue_a0;
-
         logic signed [10:0] enter_a3;
         logic signed [11:0] enter_a2;
         logic signed [8:0]  enter_a1;
         logic signed [8:0]  enter_a0;
 
-        logic signed [21:0] product2;
-        logic signed [14:0] scaled2;
-        logic signed [14:0] horner2;
+        logic signed [26:0] horner2;
         logic signed [14:0] h2;
         logic signed [8:0]  stage1_a1;
         logic signed [8:0]  stage1_a0;
 
-        logic signed [25:0] product1;
-        logic signed [14:0] scaled1;
-        logic signed [14:0] horner1;
+        logic signed [26:0] horner1;
         logic signed [14:0] h1;
         logic signed [8:0]  stage2_a0;
 
-        logic signed [25:0] product0;
-        logic signed [14:0] scaled0;
-        logic signed [14:0] horner0;
+        logic signed [26:0] horner0;
         logic signed [14:0] h0;
 
         logic signed [14:0] rounded;
@@ -144,68 +132,50 @@ module str_farrow (
             end
         end
 
-        // Hold a waiting interpolant
+        // Hold the sums that enter the Horner stages next
+        // A queued interpolant enters one cycle after its window, so its sums are the
+        // window register's. Choosing here keeps the multiplexer out of the first stage.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                queue_a3 <= '0;
-                queue_a2 <= '0;
-                queue_a1 <= '0;
-                queue_a0 <= '0;
+                enter_a3 <= '0;
+                enter_a2 <= '0;
+                enter_a1 <= '0;
+                enter_a0 <= '0;
             end else if (queue_load) begin
-                queue_a3 <= window_a3;
-                queue_a2 <= window_a2;
-                queue_a1 <= window_a1;
-                queue_a0 <= window_a0;
+                enter_a3 <= window_a3;
+                enter_a2 <= window_a2;
+                enter_a1 <= window_a1;
+                enter_a0 <= window_a0;
+            end else begin
+                enter_a3 <= sum_a3;
+                enter_a2 <= sum_a2;
+                enter_a1 <= sum_a1;
+                enter_a0 <= sum_a0;
             end
         end
 
-        assign enter_a3 = enter_from_queue ? queue_a3 : window_a3;
-        assign enter_a2 = enter_from_queue ? queue_a2 : window_a2;
-        assign enter_a1 = enter_from_queue ? queue_a1 : window_a1;
-        assign enter_a0 = enter_from_queue ? queue_a0 : window_a0;
-
-        // Run the first Horner stage
-        assign product2 = enter_a3 * $signed({1'b0, enter_mu});
-        assign scaled2  = 15'((product2 + 22'sd128) >>> 8);
-        assign horner2  = scaled2 + (15'(enter_a2) <<< 2);
+        // Run the Horner stages
+        // Each stage adds its coefficient ahead of the shift, as ((h mu + r) >> k) + 4a equals
+        // (h mu + r + 4a 2^k) >> k, so a stage has a single carry-propagate adder.
+        assign horner2 = multiply_add(15'(enter_a3), enter_mu, 27'sd128 + (27'(enter_a2) <<< 10));
+        assign horner1 = multiply_add(h2, stage1_mu, 27'sd512 + (27'(stage1_a1) <<< 12));
+        assign horner0 = multiply_add(h1, stage2_mu, 27'sd512 + (27'(stage2_a0) <<< 12));
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 h2        <= '0;
+                h1        <= '0;
+                h0        <= '0;
                 stage1_a1 <= '0;
                 stage1_a0 <= '0;
-            end else begin
-                h2        <= horner2;
-                stage1_a1 <= enter_a1;
-                stage1_a0 <= enter_a0;
-            end
-        end
-
-        // Run the second Horner stage
-        assign product1 = h2 * $signed({1'b0, stage1_mu});
-        assign scaled1  = 15'((product1 + 26'sd512) >>> 10);
-        assign horner1  = scaled1 + (15'(stage1_a1) <<< 2);
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                h1        <= '0;
                 stage2_a0 <= '0;
             end else begin
-                h1        <= horner1;
+                h2        <= 15'(horner2 >>> 8);
+                h1        <= 15'(horner1 >>> 10);
+                h0        <= 15'(horner0 >>> 10);
+                stage1_a1 <= enter_a1;
+                stage1_a0 <= enter_a0;
                 stage2_a0 <= stage1_a0;
-            end
-        end
-
-        // Run the third Horner stage
-        assign product0 = h1 * $signed({1'b0, stage2_mu});
-        assign scaled0  = 15'((product0 + 26'sd512) >>> 10);
-        assign horner0  = scaled0 + (15'(stage2_a0) <<< 2);
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                h0 <= '0;
-            end else begin
-                h0 <= horner0;
             end
         end
 
@@ -230,5 +200,20 @@ module str_farrow (
             end
         end
     end
+
+    // Take one row for each bit of the fraction, so that the addend joins the rows in one adder
+    // tree. A Booth multiplier would bring its own carry-propagate adder.
+    function automatic logic signed [26:0] multiply_add(
+        input logic signed [14:0] value,
+        input logic [9:0]         mu,
+        input logic signed [26:0] addend
+    );
+        logic signed [26:0] total;
+        total = addend;
+        for (int bit_index = 0; bit_index < 10; bit_index++) begin
+            total = total + (mu[bit_index] ? 27'(value) <<< bit_index : 27'sd0);
+        end
+        return total;
+    endfunction
 
 endmodule

@@ -45,10 +45,13 @@ module str_lane #(
     logic [24:0] ahead;
     logic [1:0]  phase;
 
+    logic signed [8:0] slope_i;
+    logic signed [8:0] slope_q;
+
     logic              interpolant_valid;
     logic              interpolant_negate;
-    logic signed [7:0] interpolant_i;
-    logic signed [7:0] interpolant_q;
+    logic [7:0]        interpolant_size_i;
+    logic [7:0]        interpolant_size_q;
     logic [7:0]        interpolant_fraction;
 
     logic              term_valid;
@@ -124,6 +127,8 @@ module str_lane #(
             deficit    <= 2'd2;
             window_old <= '0;
             window_new <= '0;
+            slope_i    <= '0;
+            slope_q    <= '0;
             fraction   <= '0;
             ahead      <= '0;
             phase      <= '0;
@@ -139,6 +144,8 @@ module str_lane #(
                 remaining  <= remaining - 14'd1;
                 window_old <= window_new;
                 window_new <= buffer[read_pointer];
+                slope_i    <= 9'($signed(buffer[read_pointer][15:8])) - 9'($signed(window_new[15:8]));
+                slope_q    <= 9'($signed(buffer[read_pointer][7:0])) - 9'($signed(window_new[7:0]));
             end
             if (produce) begin
                 fraction <= ahead[22:15];
@@ -151,19 +158,20 @@ module str_lane #(
     end
 
     // Interpolate linearly between x(n) and x(n+1)
+    // Only the size of each part is kept, because the power is all that uses it.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             interpolant_valid    <= 1'b0;
             interpolant_negate   <= 1'b0;
-            interpolant_i        <= '0;
-            interpolant_q        <= '0;
+            interpolant_size_i   <= '0;
+            interpolant_size_q   <= '0;
             interpolant_fraction <= '0;
         end else begin
             interpolant_valid <= produce && !pass_start;
             if (produce) begin
                 interpolant_negate   <= phase[0] ^ phase[1];
-                interpolant_i        <= interpolate(window_old[15:8], window_new[15:8], fraction);
-                interpolant_q        <= interpolate(window_old[7:0], window_new[7:0], fraction);
+                interpolant_size_i   <= magnitude(interpolate(window_old[15:8], slope_i, fraction));
+                interpolant_size_q   <= magnitude(interpolate(window_old[7:0], slope_q, fraction));
                 interpolant_fraction <= fraction;
             end
         end
@@ -185,7 +193,7 @@ module str_lane #(
             term_valid <= (interpolant_valid || realign) && !pass_start;
             if (interpolant_valid || realign) begin
                 term_negate <= interpolant_negate;
-                term_power  <= interpolant_valid ? power(interpolant_i, interpolant_q) : 16'd0;
+                term_power  <= interpolant_valid ? power(interpolant_size_i, interpolant_size_q) : 16'd0;
                 term_weight <= interpolant_valid ? weight(interpolant_fraction) : 15'd0;
             end
         end
@@ -235,33 +243,34 @@ module str_lane #(
         end
     end
 
+    // Add the base ahead of the shift, as x + ((m d + 128) >> 8) equals (256 x + m d + 128) >> 8,
+    // and take one row of the slope d for each bit of m, so that one carry-propagate adder remains.
     function automatic logic signed [7:0] interpolate(
         input logic signed [7:0] base,
-        input logic signed [7:0] next,
+        input logic signed [8:0] slope,
         input logic [7:0]        position
     );
-        logic signed [8:0]  factor;
-        logic signed [8:0]  difference;
-        logic signed [17:0] product;
-        factor     = 9'(position);
-        difference = 9'(next) - 9'(base);
-        product    = 18'(factor) * 18'(difference) + 18'sd128;
-        return base + 8'(product >>> 8);
+        logic signed [18:0] total;
+        total = (19'(base) <<< 8) + 19'sd128;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            total = total + (position[bit_index] ? 19'(slope) <<< bit_index : 19'sd0);
+        end
+        return 8'(total >>> 8);
+    endfunction
+
+    function automatic logic [7:0] magnitude(input logic signed [7:0] value);
+        return value[7] ? 8'(-value) : 8'(value);
     endfunction
 
     // Square each part with one row for every set bit, which halves the partial products.
     function automatic logic [15:0] power(
-        input logic signed [7:0] in_phase,
-        input logic signed [7:0] quadrature
+        input logic [7:0] size_i,
+        input logic [7:0] size_q
     );
-        logic [7:0]  size_i;
-        logic [7:0]  size_q;
         logic [15:0] row_i;
         logic [15:0] row_q;
         logic [15:0] total;
-        size_i = in_phase[7] ? 8'(-in_phase) : 8'(in_phase);
-        size_q = quadrature[7] ? 8'(-quadrature) : 8'(quadrature);
-        total  = '0;
+        total = '0;
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
             row_i = (16'(size_i >> (bit_index + 1)) << (2 * bit_index + 2)) | (16'd1 << (2 * bit_index));
             row_q = (16'(size_q >> (bit_index + 1)) << (2 * bit_index + 2)) | (16'd1 << (2 * bit_index));

@@ -8,7 +8,6 @@ module str_nco (
     input  logic [23:0] step,
     output logic        queue_load,
     output logic        enter_valid,
-    output logic        enter_from_queue,
     output logic [9:0]  enter_mu,
     output logic        enter_strobe,
     output logic        overrun
@@ -31,7 +30,6 @@ module str_nco (
     logic [9:0]  fraction_mu_second;
 
     logic        queue_valid;
-    logic [9:0]  queue_mu;
     logic        queue_next;
     logic [9:0]  queue_mu_next;
     logic        drop;
@@ -97,19 +95,15 @@ module str_nco (
     // Pass the oldest waiting interpolant to the Horner stages
     always_comb begin
         if (queue_valid) begin
-            enter_valid      = 1'b1;
-            enter_from_queue = 1'b1;
-            enter_mu         = queue_mu;
-            queue_next       = fraction_first;
-            queue_mu_next    = fraction_mu_first;
-            drop             = fraction_second;
+            enter_valid   = 1'b1;
+            queue_next    = fraction_first;
+            queue_mu_next = fraction_mu_first;
+            drop          = fraction_second;
         end else begin
-            enter_valid      = fraction_first;
-            enter_from_queue = 1'b0;
-            enter_mu         = fraction_mu_first;
-            queue_next       = fraction_second;
-            queue_mu_next    = fraction_mu_second;
-            drop             = 1'b0;
+            enter_valid   = fraction_first;
+            queue_next    = fraction_second;
+            queue_mu_next = fraction_mu_second;
+            drop          = 1'b0;
         end
     end
 
@@ -117,14 +111,16 @@ module str_nco (
     assign enter_strobe = on_time;
 
     // Keep one interpolant waiting and drop a second one
+    // The fraction that enters next is chosen a cycle ahead, from the queue or from the
+    // next window, so no multiplexer sits in front of the first Horner multiplier.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_valid <= 1'b0;
-            queue_mu    <= '0;
+            enter_mu    <= '0;
             overrun     <= 1'b0;
         end else begin
             queue_valid <= queue_next & ~restart;
-            queue_mu    <= queue_mu_next;
+            enter_mu    <= (queue_next & ~restart) ? queue_mu_next : phi[21:12];
             overrun     <= drop & ~restart;
         end
     end

@@ -35,6 +35,8 @@ module str_score #(
     logic        gated_clk;
     logic        working;
     logic [16:0] dpower_held;
+    logic [3:0]  shift_held;
+    logic [14:0] rounding;
 
     // Unload sequence
     logic                 unloading;
@@ -53,18 +55,32 @@ module str_score #(
     logic signed [15:0] bias_re;
     logic signed [15:0] bias_im;
 
+    logic               loss_valid;
+    logic [8:0]         loss_entry;
+    logic signed [29:0] loss_sum_re;
+    logic signed [29:0] loss_sum_im;
+    logic signed [24:0] loss_low_re;
+    logic signed [24:0] loss_low_im;
+    logic signed [23:0] loss_high_re;
+    logic signed [23:0] loss_high_im;
+
     logic               corrected_valid;
     logic [8:0]         corrected_entry;
-    logic signed [30:0] corrected_re;
-    logic signed [30:0] corrected_im;
+    logic signed [31:0] corrected_re;
+    logic signed [31:0] corrected_im;
 
     logic               rounded_valid;
     logic [8:0]         rounded_entry;
     logic signed [15:0] rounded_re;
     logic signed [15:0] rounded_im;
 
+    logic               squared_valid;
+    logic [8:0]         squared_entry;
+    logic [31:0]        square_re;
+    logic [31:0]        square_im;
+
     logic               last_select;
-    logic [3:0]         last_stage;
+    logic [5:0]         last_stage;
     logic               write_valid;
 
     // Table port
@@ -95,9 +111,9 @@ module str_score #(
 
     // Gate the idle unit off
     assign working = sweep_begin || unload_start || scan_start || table_request || table_busy
-        || unloading || sums_valid || corrected_valid || rounded_valid || |last_stage || unload_done
-        || scanning || scan_done || sram_enable || read_table_stage2 || read_scan_stage2 || read_scan_stage3
-        || table_ack;
+        || unloading || sums_valid || loss_valid || corrected_valid || rounded_valid || squared_valid
+        || |last_stage || unload_done || scanning || scan_done || sram_enable || read_table_stage2
+        || read_scan_stage2 || read_scan_stage3 || table_ack;
 
     str_clock_gate u_gate (
         .clk         (clk),
@@ -106,14 +122,18 @@ module str_score #(
         .gated_clk   (gated_clk)
     );
 
-    // Hold a local copy of D
-    // D comes from the capture unit across the block and stays still during a sweep,
-    // so a register here keeps that wire out of the multiply stage.
+    // Hold local copies of D and the shift
+    // D and the shift come from across the block and stay still during a sweep,
+    // so registers here keep those wires out of the arithmetic stages.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             dpower_held <= '0;
+            shift_held  <= '0;
+            rounding    <= '0;
         end else begin
             dpower_held <= dpower;
+            shift_held  <= score_shift;
+            rounding    <= score_shift == 4'd0 ? 15'd0 : 15'd1 << (score_shift - 4'd1);
         end
     end
 
@@ -173,7 +193,34 @@ module str_score #(
         end
     end
 
-    // Add the loss back
+    // Scale the loss by the two halves of D
+    // Two short products fit the cycle where one long one does not, and the next stage adds
+    // them in the same adder tree as the sum.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loss_valid   <= 1'b0;
+            loss_entry   <= '0;
+            loss_sum_re  <= '0;
+            loss_sum_im  <= '0;
+            loss_low_re  <= '0;
+            loss_low_im  <= '0;
+            loss_high_re <= '0;
+            loss_high_im <= '0;
+        end else begin
+            loss_valid <= sums_valid;
+            if (sums_valid) begin
+                loss_entry   <= sums_entry;
+                loss_sum_re  <= sums_re;
+                loss_sum_im  <= sums_im;
+                loss_low_re  <= scale_low(bias_re, dpower_held[8:0]);
+                loss_low_im  <= scale_low(bias_im, dpower_held[8:0]);
+                loss_high_re <= scale_high(bias_re, dpower_held[16:9]);
+                loss_high_im <= scale_high(bias_im, dpower_held[16:9]);
+            end
+        end
+    end
+
+    // Add the loss and the rounding constant
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             corrected_valid <= 1'b0;
@@ -181,16 +228,16 @@ module str_score #(
             corrected_re    <= '0;
             corrected_im    <= '0;
         end else begin
-            corrected_valid <= sums_valid;
-            if (sums_valid) begin
-                corrected_entry <= sums_entry;
-                corrected_re    <= correct(sums_re, bias_re, dpower_held);
-                corrected_im    <= correct(sums_im, bias_im, dpower_held);
+            corrected_valid <= loss_valid;
+            if (loss_valid) begin
+                corrected_entry <= loss_entry;
+                corrected_re    <= correct(loss_sum_re, loss_low_re, loss_high_re, rounding);
+                corrected_im    <= correct(loss_sum_im, loss_low_im, loss_high_im, rounding);
             end
         end
     end
 
-    // Round and saturate to 16 bits
+    // Shift and saturate to 16 bits
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             rounded_valid <= 1'b0;
@@ -201,8 +248,25 @@ module str_score #(
             rounded_valid <= corrected_valid;
             if (corrected_valid) begin
                 rounded_entry <= corrected_entry;
-                rounded_re    <= round_sum(corrected_re, score_shift);
-                rounded_im    <= round_sum(corrected_im, score_shift);
+                rounded_re    <= saturate(corrected_re, shift_held);
+                rounded_im    <= saturate(corrected_im, shift_held);
+            end
+        end
+    end
+
+    // Square both parts
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            squared_valid <= 1'b0;
+            squared_entry <= '0;
+            square_re     <= '0;
+            square_im     <= '0;
+        end else begin
+            squared_valid <= rounded_valid;
+            if (rounded_valid) begin
+                squared_entry <= rounded_entry;
+                square_re     <= 32'(rounded_re * rounded_re);
+                square_im     <= 32'(rounded_im * rounded_im);
             end
         end
     end
@@ -217,8 +281,8 @@ module str_score #(
             last_stage  <= '0;
             unload_done <= 1'b0;
         end else begin
-            last_stage  <= {last_stage[2:0], last_select};
-            unload_done <= last_stage[3];
+            last_stage  <= {last_stage[4:0], last_select};
+            unload_done <= last_stage[5];
         end
     end
 
@@ -242,9 +306,9 @@ module str_score #(
     end
 
     // Hold reads behind the unload
-    assign table_go = table_request && !table_busy && !unload_start && !unloading && last_stage[2:0] == 3'd0
-        && !rounded_valid;
-    assign scan_go  = scanning && scan_issue != scan_count && !table_go && !rounded_valid;
+    assign table_go = table_request && !table_busy && !unload_start && !unloading && last_stage[4:0] == 5'd0
+        && !squared_valid;
+    assign scan_go  = scanning && scan_issue != scan_count && !table_go && !squared_valid;
     assign scan_far = 10'(scan_issue[8:0]) > 10'(best_index) + 10'd2 || 10'(scan_issue[8:0]) + 10'd2 < 10'(best_index);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -265,11 +329,11 @@ module str_score #(
             sram_addr   <= '0;
             sram_wdata  <= '0;
         end else begin
-            sram_enable <= rounded_valid || table_go || scan_go;
-            sram_write  <= rounded_valid;
-            if (rounded_valid) begin
-                sram_addr  <= rounded_entry;
-                sram_wdata <= magnitude(rounded_re, rounded_im);
+            sram_enable <= squared_valid || table_go || scan_go;
+            sram_write  <= squared_valid;
+            if (squared_valid) begin
+                sram_addr  <= squared_entry;
+                sram_wdata <= square_re + square_im;
             end else if (table_go) begin
                 sram_addr <= table_index;
             end else if (scan_go) begin
@@ -376,56 +440,49 @@ module str_score #(
         return 16'((33'(sum) + 33'sd4096) >>> 13);
     endfunction
 
-    function automatic logic signed [30:0] correct(
-        input logic signed [29:0] sum,
+    function automatic logic signed [24:0] scale_low(
         input logic signed [15:0] bias,
-        input logic [16:0]        difference_power
+        input logic [8:0]         part
     );
-        logic signed [17:0] scale;
-        logic signed [33:0] scaled;
-        scale  = 18'(difference_power);
-        scaled = 34'(bias) * 34'(scale) + (34'(sum) <<< 3);
-        return 31'(scaled >>> 3);
+        logic signed [9:0] scale;
+        scale = 10'(part);
+        return 25'(bias) * 25'(scale);
     endfunction
 
-    function automatic logic signed [15:0] round_sum(
-        input logic signed [30:0] sum,
+    function automatic logic signed [23:0] scale_high(
+        input logic signed [15:0] bias,
+        input logic [7:0]         part
+    );
+        logic signed [8:0] scale;
+        scale = 9'(part);
+        return 24'(bias) * 24'(scale);
+    endfunction
+
+    // Add eight times the rounding constant ahead of the shift by three. This is exact,
+    // because a multiple of eight leaves the dropped bits alone.
+    function automatic logic signed [31:0] correct(
+        input logic signed [29:0] sum,
+        input logic signed [24:0] loss_low,
+        input logic signed [23:0] loss_high,
+        input logic [14:0]        constant
+    );
+        logic signed [34:0] total;
+        total = (35'(sum) <<< 3) + 35'(loss_low) + (35'(loss_high) <<< 9) + 35'({constant, 3'd0});
+        return 32'(total >>> 3);
+    endfunction
+
+    function automatic logic signed [15:0] saturate(
+        input logic signed [31:0] sum,
         input logic [3:0]         amount
     );
-        logic signed [31:0] rounded;
         logic signed [31:0] shifted;
-        rounded = 32'(sum);
-        if (amount != 4'd0) begin
-            rounded = rounded + (32'sd1 <<< (amount - 4'd1));
-        end
-        shifted = rounded >>> amount;
+        shifted = sum >>> amount;
         if (shifted > 32'sd32767) begin
             return 16'sh7fff;
         end else if (shifted < -32'sd32768) begin
             return 16'sh8000;
         end
         return shifted[15:0];
-    endfunction
-
-    // Square each part with one row for every set bit, which halves the partial products.
-    function automatic logic [31:0] magnitude(
-        input logic signed [15:0] real_part,
-        input logic signed [15:0] imaginary_part
-    );
-        logic [15:0] size_re;
-        logic [15:0] size_im;
-        logic [31:0] row_re;
-        logic [31:0] row_im;
-        logic [31:0] total;
-        size_re = real_part[15] ? 16'(-real_part) : 16'(real_part);
-        size_im = imaginary_part[15] ? 16'(-imaginary_part) : 16'(imaginary_part);
-        total   = '0;
-        for (int bit_index = 0; bit_index < 16; bit_index++) begin
-            row_re = (32'(size_re >> (bit_index + 1)) << (2 * bit_index + 2)) | (32'd1 << (2 * bit_index));
-            row_im = (32'(size_im >> (bit_index + 1)) << (2 * bit_index + 2)) | (32'd1 << (2 * bit_index));
-            total  = total + (size_re[bit_index] ? row_re : 32'd0) + (size_im[bit_index] ? row_im : 32'd0);
-        end
-        return total;
     endfunction
 
 endmodule

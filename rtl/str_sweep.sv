@@ -102,8 +102,8 @@ module str_sweep #(
 
     // Share one multiplier
     // A count outside 1 to 512 is refused on its own, so nine bits of the last
-    // index are enough to form the last step exactly.
-    assign multiplier        = state == BEST_PRODUCT ? best_index : 9'(count_held - 10'd1);
+    // index are enough to form the last step exactly. The operand is loaded in the
+    // cycle before its product, which keeps the decrement and the selection out of it.
     assign multiplier_signed = 10'(multiplier);
     assign increment_signed  = increment_held;
     assign first_wide        = 35'(first_held);
@@ -128,6 +128,7 @@ module str_sweep #(
             state           <= IDLE;
             stop_seen       <= 1'b0;
             count_held      <= '0;
+            multiplier      <= '0;
             first_held      <= '0;
             increment_held  <= '0;
             length_held     <= '0;
@@ -171,6 +172,7 @@ module str_sweep #(
             // Latch the parameters at an accepted start
             if (accept) begin
                 count_held     <= count;
+                multiplier     <= 9'(count - 10'd1);
                 first_held     <= first_step;
                 increment_held <= step_increment;
                 length_held    <= replay_length;
@@ -295,7 +297,8 @@ module str_sweep #(
 
                     SCAN: begin
                         if (scan_done) begin
-                            state <= BEST_PRODUCT;
+                            multiplier <= best_index;
+                            state      <= BEST_PRODUCT;
                         end
                     end
 

@@ -32,7 +32,6 @@ module str_track (
 
     logic        queue_load;
     logic        enter_valid;
-    logic        enter_from_queue;
     logic [9:0]  enter_mu;
     logic        enter_strobe;
 
@@ -91,7 +90,6 @@ module str_track (
         .step             (step),
         .queue_load       (queue_load),
         .enter_valid      (enter_valid),
-        .enter_from_queue (enter_from_queue),
         .enter_mu         (enter_mu),
         .enter_strobe     (enter_strobe),
         .overrun          (overrun)
@@ -107,7 +105,6 @@ module str_track (
         .sample_q         (corridor_q),
         .queue_load       (queue_load),
         .enter_valid      (enter_valid),
-        .enter_from_queue (enter_from_queue),
         .enter_mu         (enter_mu),
         .enter_strobe     (enter_strobe),
         .out_valid        (sym_valid),

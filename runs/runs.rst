@@ -53,5 +53,16 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 56,867
      - 2.682
      - :doc:`placement_1`
+   * - P2
+     - 6e02260
+     - placement
+     - -2.538
+     - -178.2
+     -
+     -
+     -
+     - 59,320
+     - 2.727
+     - :doc:`placement_2`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it).

@@ -8,24 +8,24 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Placed layout, run P1](runs/images/place_1.png)
+![Placed layout, run P2](runs/images/place_2.png)
 
 The design is **not signed off**. The figures below come from the runs named
 in each row.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Search pass at the slowest step | at most 28,000 cycles | 27,342 | bench `workload` (e57bf03) |
-| Window-to-output latency | at most 8 cycles | 7, or 8 behind a second interpolant | bench `track2`, `track_below2` (e57bf03) |
-| Error-to-NCO latency | at most 7 cycles | 4, outputs match the model | bench `track*` (e57bf03) |
-| Line and branch coverage | at least 90% | passes | `signoff --only coverage` (e57bf03) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` (e57bf03) |
-| Cells | about 32,000 | 56,867 logic cells | synthesis T2 (e57bf03) |
-| Placed worst slack, slow corner | at least -0.42 ns | -5.520 ns | placement P1 (b8245c2) |
+| Search pass at the slowest step | at most 28,000 cycles | 27,344 | bench `workload` (6e02260) |
+| Window-to-output latency | at most 8 cycles | 7, or 8 behind a second interpolant | bench `track2`, `track_below2` (6e02260) |
+| Error-to-NCO latency | at most 7 cycles | 4, outputs match the model | bench `track*` (6e02260) |
+| Line and branch coverage | at least 90% | 98.8% and 97.7% | `signoff --only coverage` (6e02260) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` (6e02260) |
+| Cells | about 32,000 | 59,320 logic cells | synthesis in placement P2 (6e02260) |
+| Placed worst slack, slow corner | at least -0.42 ns | -2.538 ns | placement P2 (6e02260) |
 | Setup slack, slow corner, routed | at least 0 | not yet routed | |
 | Hold slack, fast corner, routed | at least 0 | not yet routed | |
 | Clock insertion delay and spread | 3.0 ns and 0.6 ns | no clock tree yet | |
-| Utilization | 54 +/- 2% | 56.8% before the tree | placement P1 (b8245c2) |
+| Utilization | 54 +/- 2% | 57.8% before the tree, outline provisional | placement P2 (6e02260) |
 | Static IR drop | 3% per rail | not run | |
 
 ## Status
@@ -36,8 +36,9 @@ self-checking testbench (twelve runs, all passing), coverage and mutants, the
 constraints for both modes, and the flow through placement with the early
 sign-off passing on the placed database.
 
-Open: long paths in the score unit and the Farrow path (placed worst slack
--5.52 ns), scan stitching, the clock tree, routing, the GDS, the whole
+Open: the last long paths after placement (the dropped-sample counter, the
+score unit's bias product and the core reset net, placed worst slack
+-2.54 ns), setup repair in the flow, scan stitching, the clock tree, routing, the GDS, the whole
 sign-off run, RTL freeze with the final outline, the ECO revision and the
 hand-off views.
 

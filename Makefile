@@ -9,13 +9,21 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
-.PHONY: synth floorplan pdn global_place place ci-flow ci-flow-fails check-floorplan check-floorplan-fails image FORCE
+.PHONY: synth floorplan pdn global_place scan place cts repair global_route route final gds ci-flow ci-flow-fails \
+	check-floorplan check-floorplan-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 global_place: $(FLOW)/4_1_global.odb
+scan: $(FLOW)/4_2_scan.odb
 place: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_1_tree.odb
+repair: $(FLOW)/5_cts.odb
+global_route: $(FLOW)/6_1_grt.odb
+route: $(FLOW)/6_2_route.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 # Stop on an unconstrained endpoint, a constraint that names nothing, an illegal SRAM or a loose supply
 ci-flow: global_place
@@ -59,10 +67,46 @@ $(FLOW)/global_place.sha: $(FLOW)/3_pdn.odb flow/global_place.tcl flow/platform.
 $(FLOW)/4_1_global.odb: $(FLOW)/global_place.sha
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW)/place.sha: $(FLOW)/4_1_global.odb flow/place.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/scan.sha: $(FLOW)/4_1_global.odb flow/scan.tcl flow/platform.tcl FORCE
+	$(stamp)
+$(FLOW)/4_2_scan.odb: $(FLOW)/scan.sha
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW)/place.sha: $(FLOW)/4_2_scan.odb flow/place.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/4_place.odb: $(FLOW)/place.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(FLOW)/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/5_1_tree.odb: $(FLOW)/cts.sha
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW)/repair.sha: $(FLOW)/5_1_tree.odb flow/repair.tcl flow/repair_shift.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/5_cts.odb: $(FLOW)/repair.sha
+	$(call run,repair,$(OPENROAD) flow/repair.tcl)
+	$(call run,repair_shift,$(OPENROAD) flow/repair_shift.tcl)
+
+$(FLOW)/global_route.sha: $(FLOW)/5_cts.odb flow/global_route.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/6_1_grt.odb: $(FLOW)/global_route.sha
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+# Route in detail only when global routing left no overflow and setup is nearly met
+$(FLOW)/route.sha: $(FLOW)/6_1_grt.odb flow/route.tcl flow/platform.tcl FORCE
+	$(stamp)
+$(FLOW)/6_2_route.odb: $(FLOW)/route.sha
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW)/final.sha: $(FLOW)/6_2_route.odb flow/final.tcl flow/platform.tcl FORCE
+	$(stamp)
+$(FLOW)/6_final.odb: $(FLOW)/final.sha
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/stream.py
+	$(call run,gds,klayout -b -r flow/stream.py -rd design=str_top -rd def_file=$(FLOW)/6_final.def \
+		-rd gds_file=$@ -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')")
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW)/4_place.odb
@@ -73,9 +117,34 @@ check-floorplan-fails: $(FLOW)/4_place.odb
 	$(OPENROAD) tests/cases/damage_floorplan.tcl
 	! FLOORPLAN_DB=$(FLOW)/tests/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Draw the placed layout; the GUI needs a display, so it runs under a virtual one
-image: $(FLOW)/4_place.odb
-	xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl
+# Hold the clock tree to its targets, on the routed database once it exists
+CLOCK_DB ?= $(FLOW)/6_final.odb
+check-clock: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_check.tcl
+
+# Show that the clock check fails on a tree with one late register
+check-clock-fails: $(FLOW)/5_cts.odb
+	$(OPENROAD) tests/cases/late_clock.tcl
+	! CLOCK_DB=$(FLOW)/tests/late_clock.odb $(OPENROAD) scripts/clock_check.tcl
+
+# Flush a pattern through every scan chain of the final netlist
+SCAN_NETLIST ?= $(FLOW)/6_final.v
+check-scan: $(SCAN_NETLIST)
+	SCAN_NETLIST=$(SCAN_NETLIST) tclsh scripts/scan_shift_check.tcl
+
+# Show that the shift simulation fails on a netlist with one chain cut
+check-scan-fails: $(FLOW)/4_place.odb
+	$(OPENROAD) tests/cases/cut_chain.tcl
+	! SCAN_NETLIST=$(FLOW)/tests/cut_chain.v tclsh scripts/scan_shift_check.tcl
+
+# Run the whole sign-off on the final layout
+signoff: $(FLOW)/6_final.gds
+	signoff run signoff/str.toml --out $(FLOW)/signoff_full -j 8
+
+# Draw a layout; the GUI needs a display, so it runs under a virtual one
+IMAGE_DB ?= $(FLOW)/4_place.odb
+image: $(IMAGE_DB)
+	IMAGE_DB=$(IMAGE_DB) xvfb-run -a openroad -no_init -no_splash -gui flow/image.tcl
 
 # Regenerate the testbench cases from the reference model
 .PHONY: cases ci ci-function ci-early

@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 set build_dir build/flow
-set_thread_count 4
+set_thread_count 8
 
 # Read design, slow corner and constraints
 read_db $build_dir/3_pdn.odb
@@ -73,7 +73,21 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
 
-# Place globally
-# Timing-driven mode is left off, because its rebuffering stops on the region guides (RSZ-2008).
+# Place inside the region guides
+# Timing-driven placement stops on the guides (RSZ-2008, no wire step for rebuffering), so the guides
+# shape this first placement only and are released before the timing-driven one.
 global_placement -routability_driven -density 0.60
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+puts "global_place: region guides released"
+
+# Place again from there with net weights from timing
+# A high starting density penalty holds cells near their guided places, so the units stay where the floorplan puts them.
+# The first timing repair's buffers are kept, and the scan stage removes any that stitching leaves without loads.
+global_placement -skip_initial_place -timing_driven -init_density_penalty 0.01 \
+    -timing_driven_net_reweight_overflow {29 21 15} -density 0.60
 write_db $build_dir/4_1_global.odb

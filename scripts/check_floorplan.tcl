@@ -70,6 +70,86 @@ foreach name [lrange $plain_flops 0 9] {
     fail "flop $name has no scan twin"
 }
 
+# Find the clock port behind a clock pin, through buffers and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set inst [[$net getFirstOutput] getInst]
+        set net [[$inst findITerm [expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Step back from a net through buffers and delay cells to its source: an input port, or a flop's output
+proc net_source {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Trace each scan chain back from its output
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set clock [expr {$chain == 0 ? "axi_clk" : "clk"}]
+    set source [net_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    set length 0
+    set last $source
+    while {$source ne "" && $source ne "scan_in\[$chain\]" && $length <= $flops} {
+        if {[catch {$source getMaster}]} {
+            fail "chain $chain starts at $source, not scan_in\[$chain\]"
+            break
+        }
+        if {[clock_port [$source findITerm CLK]] ne $clock} {
+            fail "chain $chain holds [$source getName], which is not on $clock"
+        }
+        incr length
+        set next [net_source [[$source findITerm SCD] getNet]]
+        if {$next eq $source} {
+            fail "chain $chain loops at [$source getName]"
+            set next ""
+        }
+        set source $next
+    }
+    if {$source eq ""} {
+        fail "chain $chain is broken after $length flops"
+    }
+    if {$length > $flops} {
+        fail "chain $chain passes more flops than the design holds"
+    }
+    if {$last ne "" && ![catch {$last getName}] && [string match {u_*_sync.first*} [$last getName]]} {
+        fail "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    puts "check_floorplan: chain $chain on $clock, $length flops"
+    lappend lengths $length
+    incr chained $length
+}
+set core_lengths [lrange $lengths 1 end]
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    fail "chains 1 to 7 are unbalanced: $core_lengths"
+}
+if {$chained != $flops} {
+    fail "the chains hold $chained of $flops flops"
+}
+
 # Check SRAM strips and orientation
 set strip_of_bank {0 {A1 A2} 1 {B1 B2}}
 foreach inst $sram_insts {

@@ -18,5 +18,14 @@ place_pin -pin_name {smp_valid} -layer Metal2 -location [list 100.0 [expr {[[$bl
     -pin_size {0.26 1.0} -force_to_die_boundary
 puts "damage_floorplan: smp_valid moved to the north edge"
 
+# Cut scan chain 3 by feeding its last flop from its own output
+set last [[[$block findBTerm {scan_out[3]}] getNet] getFirstOutput]
+while {![string match sg13g2_sdf* [[[$last getInst] getMaster] getName]]} {
+    set last [[[[$last getInst] findITerm A] getNet] getFirstOutput]
+}
+set flop [$last getInst]
+[$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
+puts "damage_floorplan: [$flop getName] at the end of chain 3 now shifts its own output"
+
 file mkdir build/flow/tests
 write_db build/flow/tests/damaged.odb

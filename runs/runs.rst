@@ -64,5 +64,16 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      - :doc:`placement_2`
+   * - P3
+     - fb565ce
+     - placement and clock tree
+     - +0.342
+     - 0.0
+     - +0.075
+     -
+     -
+     - 59,320
+     - 2.727
+     - :doc:`placement_3`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it).

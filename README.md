@@ -8,7 +8,7 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Placed layout, run P2](runs/images/place_2.png)
+![Placed layout, run P3](runs/images/place_3.png)
 
 The design is **not signed off**. The figures below come from the runs named
 in each row.
@@ -21,10 +21,10 @@ in each row.
 | Line and branch coverage | at least 90% | 98.8% and 97.7% | `signoff --only coverage` (6e02260) |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` (6e02260) |
 | Cells | about 32,000 | 59,320 logic cells | synthesis in placement P2 (6e02260) |
-| Placed worst slack, slow corner | at least -0.42 ns | -2.538 ns | placement P2 (6e02260) |
+| Placed worst slack, slow corner | at least -0.42 ns | +0.342 ns | placement P3 (fb565ce) |
 | Setup slack, slow corner, routed | at least 0 | not yet routed | |
 | Hold slack, fast corner, routed | at least 0 | not yet routed | |
-| Clock insertion delay and spread | 3.0 ns and 0.6 ns | no clock tree yet | |
+| Clock insertion delay and spread | 3.0 ns and 0.6 ns | spread about 1.4 ns, first tree | clock tree P3 (fb565ce) |
 | Utilization | 54 +/- 2% | 57.8% before the tree, outline provisional | placement P2 (6e02260) |
 | Static IR drop | 3% per rail | not run | |
 
@@ -33,14 +33,14 @@ in each row.
 Closed: the specification and interface description, the design review table,
 the bit-exact reference model and its cases, the full RTL at six lanes, the
 self-checking testbench (twelve runs, all passing), coverage and mutants, the
-constraints for both modes, and the flow through placement with the early
-sign-off passing on the placed database.
+constraints for both modes, and the flow through placement (worst setup slack
++0.342 ns at the slow corner) with the early sign-off passing on the placed
+database. Scan stitching and the clock tree stages exist and have run once.
 
-Open: the last long paths after placement (the dropped-sample counter, the
-score unit's bias product and the core reset net, placed worst slack
--2.54 ns), setup repair in the flow, scan stitching, the clock tree, routing, the GDS, the whole
-sign-off run, RTL freeze with the final outline, the ECO revision and the
-hand-off views.
+Open: the clock tree's spread, a blockage that keeps the north part of the
+east column free for the ECO, routing, the GDS, the scan shift and clock
+checks on the final database, the whole sign-off run, RTL freeze with the
+final outline, the ECO revision and the hand-off views.
 
 ## Building and testing
 

@@ -48,9 +48,9 @@ set_case_analysis 0 [get_ports scan_in*]
 set clk_reference [at_mean_arrival clk]
 set axi_scan_out [get_ports {scan_out[0]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$axi_reference -max 0.0 $axi_scan_out
+set_output_delay {*}$axi_reference -max 2.0 $axi_scan_out
 set_output_delay {*}$axi_reference -min 0.0 $axi_scan_out
-set_output_delay {*}$clk_reference -max 0.0 $core_scan_out
+set_output_delay {*}$clk_reference -max 2.0 $core_scan_out
 set_output_delay {*}$clk_reference -min 0.0 $core_scan_out
 
 # Bound the asynchronous core reset to its synchronizer within one core period

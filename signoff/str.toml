@@ -27,6 +27,14 @@ sdc = ["constraints/str_func.sdc"]
 name = "shift"
 sdc = ["constraints/str_shift.sdc"]
 
+# Scan outputs in functional mode carry the last flop of each chain. The chip
+# samples them only in shift mode, so functional mode gives them a loose
+# 2.0 ns budget that keeps their paths timed.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -9,8 +9,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
-.PHONY: synth floorplan pdn global_place scan place cts repair global_route route final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
+.PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
+	check-floorplan check-floorplan-fails check-final check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -22,6 +22,7 @@ cts: $(FLOW)/5_1_tree.odb
 repair: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_2_route.odb
+route_repair: $(FLOW)/6_3_repair.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -62,7 +63,7 @@ $(FLOW)/pdn.sha: $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/platform.tcl FORCE
 $(FLOW)/3_pdn.odb: $(FLOW)/pdn.sha
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW)/global_place.sha: $(FLOW)/3_pdn.odb flow/global_place.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/global_place.sha: $(FLOW)/3_pdn.odb flow/global_place.tcl flow/outline.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/4_1_global.odb: $(FLOW)/global_place.sha
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
@@ -99,7 +100,15 @@ $(FLOW)/route.sha: $(FLOW)/6_1_grt.odb flow/route.tcl flow/platform.tcl FORCE
 $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW)/final.sha: $(FLOW)/6_2_route.odb flow/final.tcl flow/platform.tcl FORCE
+$(FLOW)/6_2_route.spef: $(FLOW)/6_2_route.odb flow/extract.tcl
+	$(call run,extract,$(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route.spef flow/route_repair.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
+	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
+
+$(FLOW)/final.sha: $(FLOW)/6_3_repair.odb flow/final.tcl flow/platform.tcl FORCE
 	$(stamp)
 $(FLOW)/6_final.odb: $(FLOW)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)
@@ -137,9 +146,19 @@ check-scan-fails: $(FLOW)/4_place.odb
 	$(OPENROAD) tests/cases/cut_chain.tcl
 	! SCAN_NETLIST=$(FLOW)/tests/cut_chain.v tclsh scripts/scan_shift_check.tcl
 
-# Run the whole sign-off on the final layout
+# Hold the routed design to the floorplan targets, utilization included
+check-final: $(FLOW)/6_final.odb
+	FLOORPLAN_DB=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Rebuild every stage to the GDS, then run the sign-off and the project's own checks on it
+# Every check runs whatever the others give, and the target fails if any of them failed.
 signoff: $(FLOW)/6_final.gds
-	signoff run signoff/str.toml --out $(FLOW)/signoff_full -j 8
+	@status=0; \
+	signoff run signoff/str.toml --out build/signoff/str -j 8 || status=1; \
+	for check in check-final check-clock check-scan check-scan-fails check-clock-fails check-floorplan-fails; do \
+		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Draw a layout; the GUI needs a display, so it runs under a virtual one
 IMAGE_DB ?= $(FLOW)/4_place.odb

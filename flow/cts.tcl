@@ -164,6 +164,79 @@ proc raise_groups {groups target ceiling step} {
 set sinks [measure_sinks]
 report_tree "tree built" $sinks
 
+# Split clock nets that drive more than the kit's fanout limit of 8
+# The tree builder leaves the root buffer of some gated trees driving 16 loads.
+set drivers {}
+foreach sink $sinks {
+    lappend drivers {*}[lindex $sink 2]
+}
+set splits 0
+foreach inst [lsort -unique $drivers] {
+    set output [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [$iterm getAvgXY] 1] [$iterm getName /]]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set name clock_split_[incr splits]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load [lrange $loads $first [expr {$first + 7}]] {lindex $load 1}] \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+
+# Move sinks that hang far from their driver onto the nearest leaf of their own branch
+# The tree builder leaves a few registers on branch nets, up to 250 um from the branch buffer, whose clock edges come slow.
+proc gate_of {path} {
+    foreach inst $path {
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+set leaves {}
+foreach sink $sinks {
+    set leaf [lindex $sink 2 0]
+    if {![string match *lgcp* [[$leaf getMaster] getName]]} {
+        dict set leaves $leaf [gate_of [lindex $sink 2]]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set far 0
+foreach sink $sinks {
+    lassign $sink iterm time path
+    lassign [$iterm getAvgXY] found x y
+    lassign [[[node_input [lindex $path 0]] getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu} continue
+    set gate [gate_of $path]
+    set nearest ""
+    set best [expr {150 * $dbu}]
+    dict for {leaf leaf_gate} $leaves {
+        set net [[$leaf findITerm X] getNet]
+        if {$leaf_gate ne $gate || [llength [$net getITerms]] > 8} continue
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    if {$nearest ne ""} {
+        $iterm connect $nearest
+        incr far
+    }
+}
+if {$splits || $far} {
+    detailed_placement
+    estimate_parasitics -placement
+    set sinks [measure_sinks]
+    report_tree "$splits buffers split clock nets, $far far sinks moved to leaves" $sinks
+}
+
 # Raise every branch to the latest one, plus a step
 # The tree is built without the tool's latency balancing, which delays every branch to the slowest, and is balanced here.
 # A buffer adds 0.12 to 0.14 ns here, so the first pass takes the larger figure and the second fills the rest.
@@ -191,7 +264,6 @@ report_tree "leaves balanced" $sinks
 # Clock the symbol output registers from their own tap and leaves below the tracking path's gate
 # The symbol budget counts from the clock pin, so these registers must be clocked no later than the mean.
 # They stand at the east edge, far from the gate, so their leaves of the tree come late.
-set dbu [$block getDbUnitsPerMicron]
 set symbol_clocks {}
 foreach inst [get_fanin -to [get_ports sym_*] -flat -startpoints_only -only_cells] {
     lappend symbol_clocks [sta::sta_to_db_pin [get_pins -of_objects $inst -filter "name == CLK"]]
@@ -214,13 +286,13 @@ foreach iterm $symbol_clocks {
     lappend registers [list {*}[[$iterm getInst] getLocation] $iterm]
 }
 set registers [lsort -integer -index 1 $registers]
-set tap_net [odb::dbNet_create $block symbol_clock_tap]
+set tap_net [odb::dbNet_create $block symbol_clock_tap_net]
 set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] symbol_clock_tap]
 [$tap findITerm A] connect $gated_net
 [$tap findITerm X] connect $tap_net
 for {set first 0} {$first < [llength $registers]} {incr first 8} {
     set group [lrange $registers $first [expr {$first + 7}]]
-    set leaf_net [odb::dbNet_create $block symbol_clock_$first]
+    set leaf_net [odb::dbNet_create $block symbol_clock_${first}_net]
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] symbol_clock_$first]
     [$leaf findITerm A] connect $tap_net
     [$leaf findITerm X] connect $leaf_net
@@ -269,7 +341,9 @@ puts [format "cts: %d symbol output registers on %d leaves, clocked %.3f to %.3f
     [tcl::mathfunc::min {*}$symbol_times] [tcl::mathfunc::max {*}$symbol_times]]
 report_tree "symbol tap added" $sinks
 
-# Check the legalized tree
+# Buffer long clock wires left by the added buffers, and check the legalized tree
+repair_clock_nets
+detailed_placement
 check_placement
 report_clock_skew -digits 3 > $build_dir/reports/cts_skew.rpt
 

@@ -5,8 +5,8 @@ set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
 
-# Read the routed design, slow corner and constraints
-read_db $build_dir/6_2_route.odb
+# Read the repaired design, slow corner and constraints
+read_db $build_dir/6_3_repair.odb
 read_liberty $cell_lib(slow)
 foreach master $sram_masters {
     read_liberty [sram_view $master lib slow]
@@ -25,6 +25,7 @@ write_verilog $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
 
 # Report slow-corner timing on the extracted wires
 set report $build_dir/reports/final_timing.rpt

@@ -5,11 +5,14 @@ set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
 
-# Read design, slow corner and constraints as built
+# Read design, both corners and constraints as built
 read_db $build_dir/5_cts.odb
-read_liberty $cell_lib(slow)
-foreach master $sram_masters {
-    read_liberty [sram_view $master lib slow]
+define_corners slow fast
+foreach corner {slow fast} {
+    read_liberty -corner $corner $cell_lib($corner)
+    foreach master $sram_masters {
+        read_liberty -corner $corner [sram_view $master lib $corner]
+    }
 }
 set ::clock_tree_built 1
 read_sdc constraints/str_func.sdc
@@ -27,7 +30,6 @@ proc tie_driven {net} {
     return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set dbu [$block getDbUnitsPerMicron]
 set diodes 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -62,26 +64,54 @@ check_placement
 # Metal1 carries the rails and cell pins. TopMetal1 and TopMetal2 stay free of signals.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Reserve capacity on the crowded lower layers
-# Metal2 holds the SRAM pins, and the detailed router needs room there.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Reserve capacity on the lower layers for the detailed router
+# Reserving 0.65 of Metal2 and 0.5 of Metal3 still overflowed after 70 rerouting iterations,
+# while these figures route without overflow at 36% use of both.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
+
+# Report the worst slack of each kind
+proc report_slack {stage} {
+    puts [format "global_route: %s, setup %.3f ns (TNS %.3f), hold %.3f ns" $stage \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # Route globally
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 100 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_slack "routed"
 
-# Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Repair slew and timing on the routed wires, and route the changed nets again
+# Nets that cross an SRAM strip detour through the gaps, so some drivers meet several times the load that
+# placement estimated (a sweep register drove 0.27 pF at 1.4 ns slew).
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+detailed_placement
+
+# Finish routing, writing overflow, if any, to the congestion report
+file delete $build_dir/reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# Repair antennas on the global routes, with margin for the detailed routes
+# A margin of 20 left 34 nets over the ratio after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
 set report $build_dir/reports/grt_timing.rpt
 report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
 report_tns -max -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
-puts [format "global_route: worst slack %.3f ns, TNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report
+report_slack "antennas repaired"
 
 write_db $build_dir/6_1_grt.odb

@@ -20,7 +20,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer Metal4
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # Report the worst slack of each kind

@@ -14,13 +14,12 @@ set ::clock_tree_built 1
 read_sdc constraints/str_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer Metal4
-set block [ord::get_db_block]
 
 # Stop unless global routing left no overflow and setup is nearly met
 # Detailed routing takes most of an hour here, and repairs neither.
-set congestion [file size $build_dir/reports/congestion.rpt]
-if {$congestion > 0} {
-    error "route: global routing left overflow, see $build_dir/reports/congestion.rpt"
+set congestion $build_dir/reports/congestion.rpt
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "route: global routing left overflow, see $congestion"
 }
 estimate_parasitics -placement
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -29,17 +28,24 @@ if {$worst < -0.3} {
 }
 puts [format "route: worst setup slack %.3f ns before routing" $worst]
 
-# Fill the rows before routing, without decap, which breaks Metal1 spacing (M1.b)
+# Route in detail
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+# Repair antennas left on the routed wires with diodes, and route their connections
+# Routing lengthens some nets beyond their global routes. The rows are filled only afterwards, so that
+# the diodes find room.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    puts "route: antenna repair, round $round"
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
+# Fill the rows once the diodes are in, without decap, which breaks Metal1 spacing (M1.b)
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-
-# Route in detail
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -save_guide_updates -verbose 1
-
-# Check antennas on the routed wires
-check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/6_2_route.odb

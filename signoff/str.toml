@@ -49,3 +49,8 @@ reason = "scan chains are stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# The extra rules of the kit's deck take over an hour on this 5.5 mm2 die, and
+# a release of over 10,000 cells leaves them out, so whole runs do the same.
+[decks]
+extra_rules = false

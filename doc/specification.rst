@@ -763,12 +763,28 @@ symbols leave on the east edge. The register interface, clocks, resets and
 scan are on the south edge. Signals use Metal1 to Metal5, the block's grid
 uses Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 
-The first outline is 3,140 x 1,570 um of core, from 1.881 mm2 of macros and
-about 0.78 mm2 of cells after scan, tree and repair at 54% utilization.
-Utilization is the standard-cell area (tree, repair and hold buffers
-included, fill and decap excluded) plus the macro area, over the core area,
-measured on the routed database. The outline is fixed at RTL freeze from the
-measured area and must then hold 54 +/- 2%.
+The outline was fixed at RTL freeze from the first routed database (run R1
+in the run records), which held 1.077 mm2 of standard cells with the tree,
+repair and hold buffers and the antenna diodes, and 1.881 mm2 of macros. At
+54% utilization and 2:1 this gives the outline below. Utilization is the
+standard-cell area (tree, repair and hold buffers included, fill and decap
+excluded) plus the macro area, over the core area, measured on the routed
+database, and it must hold 54 +/- 2%.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 3,321.12 x 1,670.76 um, 5,548,794 um2
+   * - core
+     - 3,311.52 x 1,655.64 um, 5,482,685 um2, origin at (4.80, 7.56) um
+   * - rows
+     - 438 rows of 3.78 um, sites of 0.48 um
+
+The strips and columns of the first 3,140 x 1,570 um plan are scaled to this
+outline and snapped to the rows. Heights below are from the core's south edge.
 
 .. list-table:: Regions, south to north
    :header-rows: 1
@@ -777,39 +793,40 @@ measured area and must then hold 54 +/- 2%.
      - y (um)
      - Contents
    * - south channel
-     - 0 to 90
+     - 0 to 98.28
      - clock, reset, scan and AXI pin access
    * - strip B2
-     - 90 to 281
+     - 98.28 to 289.62
      - bank 1 macros 3 to 5, MX (pins north)
    * - channel CB
-     - 281 to 401
+     - 289.62 to 415.80
      - bank 1 write pipeline, read registers, read merge
    * - strip B1
-     - 401 to 593
+     - 415.80 to 607.14
      - bank 1 macros 0 to 2, R0 (pins south)
    * - corridor
-     - 593 to 1,067
+     - 607.14 to 1,148.22
      - lane feed, lanes 0 to 5 west to east, live sample path
    * - strip A2
-     - 1,067 to 1,258
+     - 1,148.22 to 1,339.56
      - bank 0 macros 3 to 5, MX
    * - channel CA
-     - 1,258 to 1,378
+     - 1,339.56 to 1,464.30
      - bank 0 logic, as channel CB
    * - strip A1
-     - 1,378 to 1,570
+     - 1,464.30 to 1,655.64
      - bank 0 macros 0 to 2, R0, flush with the north edge
 
-The macros of a strip stand 50 um apart from x = 220 to 2,673 um. The west
-column (x below 220 um) holds the input registers, the capture packer and
-sequencer and the replay, where the channels and the corridor meet. The east
-column (x above 2,673 um) holds the tracking path at corridor height, with the
-symbol output registers at the east edge near y = 1,047 um, midway between the
-base and ECO pin positions. The score SRAM (MX, pins north), score unit, sweep
-sequencer and register file sit in the south part of the east column near the
-AXI pins. Its north part is kept free of macros and dense logic for the ECO's
-pins and buffers.
+The macros of a strip stand 52.8 um apart from x = 231.84 to 2,690.88 um. The
+west column (x below 231.84 um) holds the input registers, the capture packer
+and sequencer and the replay, where the channels and the corridor meet. The
+east column (x above 2,690.88 um) holds the tracking path at corridor height,
+with the symbol output registers at the east edge near y = 1,104 um, midway
+between the base and ECO pin positions. The score SRAM (MX, pins north),
+score unit, sweep sequencer and register file sit in the south part of the
+east column near the AXI pins. A placement blockage covers the east column
+north of the corridor (x above 2,717.28 um, y above 1,148.22 um), which stays
+free for the ECO's pins and buffers.
 
 The grid uses Metal1 followpins, Metal5 horizontal straps that cross the
 SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, with the supply pins
@@ -860,3 +877,13 @@ because the kit's cells are small two- and three-input gates. A lane is about
 4,000 cells, the score unit 8,400 and the tracking path 11,300. ``LANES`` is
 therefore set to 6, the count nearest the plan, and the design is neither cut
 nor padded to reach it. A sweep of 512 hypotheses then takes 86 passes.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 6e02260, with ``LANES`` = 6, and the
+outline above is fixed with it. The first routed database and its sign-off
+run called for no RTL change, because every miss that they showed lies in the
+clock tree, the repair steps or the routing. From here on an RTL change needs
+a reason from a report, a review or a failing test, and it is recorded with
+that reason in the run records.

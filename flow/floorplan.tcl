@@ -232,7 +232,6 @@ make_region control [list [expr {$strip_east + $macro_keepout_x}] [expr {$contro
     [unit_cells {{^u_regs\.} {^u_score\.u_sram\.}}]
 
 # Guide the AXI4-Lite slave over its pins
-# No region covers the east column north of the corridor, so it stays free for the ECO's pins and buffers.
 make_region axi [list [expr {$strip_east - 2 * $sram_width / 3}] 0 $core_width [expr {$strip_y(B2) - $macro_keepout_y}]] \
     [unit_cells {{^u_axi\.} {^u_axi_sync\.}}]
 

@@ -85,6 +85,16 @@ foreach region [$block getRegions] {
 }
 puts "global_place: region guides released"
 
+# Block placement in the ECO area
+# Timing-driven placement pulls tracking cells north once the guides are released. The blockage waits for
+# that, because global placement counts a blockage as fixed area inside every guide region (GPL-0301).
+source flow/outline.tcl
+set dbu [$block getDbUnitsPerMicron]
+lassign $eco_area x1 y1 x2 y2
+odb::dbBlockage_create $block [expr {round(($core_margin_x + $x1) * $dbu)}] [expr {round(($core_margin_y + $y1) * $dbu)}] \
+    [expr {round(($core_margin_x + $x2) * $dbu)}] [expr {round(($core_margin_y + $y2) * $dbu)}]
+puts [format "global_place: ECO area blocked, %.0f x %.0f um" [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+
 # Place again from there with net weights from timing
 # A high starting density penalty holds cells near their guided places, so the units stay where the floorplan puts them.
 # The first timing repair's buffers are kept, and the scan stage removes any that stitching leaves without loads.

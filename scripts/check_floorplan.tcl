@@ -55,10 +55,36 @@ set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
 puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.0f +/- 2%%" \
     $utilization $cell_area $sram_area $core_area [expr {100 * $utilization_target}]]
-if {$outline_frozen && abs($utilization - 100 * $utilization_target) > 2.0} {
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    puts "check_floorplan: the design is not routed, so utilization is reported only"
+} elseif {abs($utilization - 100 * $utilization_target) > 2.0} {
     fail "utilization [format %.1f $utilization]% is off the target"
-} elseif {!$outline_frozen} {
-    puts "check_floorplan: the outline is provisional, so utilization is reported only"
+}
+
+# Check the ECO area holds no cells but fill
+lassign $eco_area x1 y1 x2 y2
+set eco_cells 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[core_x [$box xMax]] > $x1 + 0.01 && [core_x [$box xMin]] < $x2 - 0.01 &&
+        [core_y [$box yMax]] > $y1 + 0.01 && [core_y [$box yMin]] < $y2 - 0.01} {
+        if {$eco_cells < 10} {
+            fail "cell [$inst getName] lies in the ECO area"
+        }
+        incr eco_cells
+    }
+}
+puts "check_floorplan: $eco_cells cells in the ECO area"
+if {$eco_cells > 10} {
+    fail "[expr {$eco_cells - 10}] more cells in the ECO area"
 }
 
 # Check scan flops

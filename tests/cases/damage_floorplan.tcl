@@ -27,5 +27,17 @@ set flop [$last getInst]
 [$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
 puts "damage_floorplan: [$flop getName] at the end of chain 3 now shifts its own output"
 
+# Move one tracking cell into the ECO area
+source flow/outline.tcl
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[string match u_track.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lassign $eco_area x1 y1 x2 y2
+        $inst setLocation [expr {round(($core_margin_x + ($x1 + $x2) / 2) * $dbu)}] [expr {round(($core_margin_y + ($y1 + $y2) / 2) * $dbu)}]
+        puts "damage_floorplan: [$inst getName] moved into the ECO area"
+        break
+    }
+}
+
 file mkdir build/flow/tests
 write_db build/flow/tests/damaged.odb

@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
+	check-floorplan check-floorplan-fails check-final power-sources check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -146,6 +146,10 @@ check-scan-fails: $(FLOW)/4_place.odb
 	$(OPENROAD) tests/cases/cut_chain.tcl
 	! SCAN_NETLIST=$(FLOW)/tests/cut_chain.v tclsh scripts/scan_shift_check.tcl
 
+# Write the supply feed points of the IR-drop analysis from the power grid
+power-sources: $(FLOW)/3_pdn.odb
+	$(OPENROAD) scripts/power_sources.tcl
+
 # Hold the routed design to the floorplan targets, utilization included
 check-final: $(FLOW)/6_final.odb
 	FLOORPLAN_DB=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -154,6 +158,7 @@ check-final: $(FLOW)/6_final.odb
 # Every check runs whatever the others give, and the target fails if any of them failed.
 signoff: $(FLOW)/6_final.gds
 	@status=0; \
+	$(MAKE) power-sources || status=1; \
 	signoff run signoff/str.toml --out build/signoff/str -j 8 || status=1; \
 	for check in check-final check-clock check-scan check-scan-fails check-clock-fails check-floorplan-fails; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \

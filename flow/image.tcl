@@ -17,6 +17,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 
 # Save the whole die
 # Without a window, save_image needs an explicit area.

@@ -1,4 +1,4 @@
-include = "signoff/str.limits.toml"
+include = ["signoff/str.limits.toml", "signoff/str.sources.toml"]
 design = "design.json"
 
 # axi_clk is the chip's divide-by-two of clk, edge-aligned at the pins

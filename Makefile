@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final power-sources check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
+	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -146,6 +146,14 @@ check-scan-fails: $(FLOW)/4_place.odb
 	$(OPENROAD) tests/cases/cut_chain.tcl
 	! SCAN_NETLIST=$(FLOW)/tests/cut_chain.v tclsh scripts/scan_shift_check.tcl
 
+# Check in a four-state simulation that no control output is unknown after either reset (RESET_NETLIST for a netlist)
+check-reset:
+	tclsh scripts/reset_check.tcl
+
+# Show that the reset simulation fails on an RTL copy whose sym_valid register has no reset
+check-reset-fails:
+	tclsh tests/cases/unreset_output.tcl
+
 # Write the supply feed points of the IR-drop analysis from the power grid
 power-sources: $(FLOW)/3_pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl
@@ -160,9 +168,10 @@ signoff: $(FLOW)/6_final.gds
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
 	signoff run signoff/str.toml --out build/signoff/str -j 8 || status=1; \
-	for check in check-final check-clock check-scan check-scan-fails check-clock-fails check-floorplan-fails; do \
+	for check in check-final check-clock check-scan check-reset check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	RESET_NETLIST=$(FLOW)/6_final.v $(MAKE) check-reset || { echo "signoff: check-reset on the final netlist failed"; status=1; }; \
 	exit $$status
 
 # Draw a layout; the GUI needs a display, so it runs under a virtual one
@@ -176,7 +185,7 @@ cases:
 	python3 model/generate_cases.py
 
 # Continuous integration: function checks, the flow through placement, the floorplan check and the early sign-off
-ci: ci-function ci-flow ci-flow-fails place check-floorplan check-floorplan-fails ci-early
+ci: ci-function check-reset check-reset-fails ci-flow ci-flow-fails place check-floorplan check-floorplan-fails ci-early
 
 ci-function:
 	signoff run signoff/str.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6

@@ -190,19 +190,20 @@ foreach inst [lsort -unique $drivers] {
 
 # Move sinks that hang far from their driver onto the nearest leaf of their own branch
 # The tree builder leaves a few registers on branch nets, up to 250 um from the branch buffer, whose clock edges come slow.
-proc gate_of {path} {
+# A branch is named by its clock gate and its root buffer, so that a register never changes clock.
+proc branch_of {path} {
     foreach inst $path {
         if {[string match *lgcp* [[$inst getMaster] getName]]} {
-            return [$inst getName]
+            return [list [$inst getName] [[lindex $path end] getName]]
         }
     }
-    return ""
+    return [list "" [[lindex $path end] getName]]
 }
 set leaves {}
 foreach sink $sinks {
     set leaf [lindex $sink 2 0]
     if {![string match *lgcp* [[$leaf getMaster] getName]]} {
-        dict set leaves $leaf [gate_of [lindex $sink 2]]
+        dict set leaves $leaf [branch_of [lindex $sink 2]]
     }
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -212,12 +213,12 @@ foreach sink $sinks {
     lassign [$iterm getAvgXY] found x y
     lassign [[[node_input [lindex $path 0]] getInst] getLocation] driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu} continue
-    set gate [gate_of $path]
+    set branch [branch_of $path]
     set nearest ""
     set best [expr {150 * $dbu}]
-    dict for {leaf leaf_gate} $leaves {
+    dict for {leaf leaf_branch} $leaves {
         set net [[$leaf findITerm X] getNet]
-        if {$leaf_gate ne $gate || [llength [$net getITerms]] > 8} continue
+        if {$leaf_branch ne $branch || [llength [$net getITerms]] > 8} continue
         lassign [$leaf getLocation] leaf_x leaf_y
         set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
         if {$distance < $best} {

@@ -22,6 +22,7 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # Extract parasitics
+use_lef_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef

@@ -17,6 +17,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/str_func.sdc
 source $platform_dir/setRC.tcl
+use_lef_via_resistance
 set_wire_rc -clock -layer Metal4
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -88,8 +89,8 @@ report_slack "routed"
 # Nets that cross an SRAM strip detour through the gaps, so some drivers meet several times the load that
 # placement estimated (a sweep register drove 0.27 pF at 1.4 ns slew).
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
 

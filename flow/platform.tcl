@@ -32,3 +32,23 @@ proc sram_view {master kind {corner ""}} {
 
 # Bar cells as the platform does
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Give the cut layers the technology LEF's resistance
+# The platform's setRC.tcl sets Via1 to Via4 to 2 ohm, a tenth of the LEF's 20 ohm, and the database keeps it,
+# so estimates and extraction after it would time nets that climb through many vias too fast.
+proc use_lef_via_resistance {} {
+    set handle [open $::tech_lef]
+    set layer ""
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*TYPE\s+(\S+)} $line -> type] && $type ne "CUT"} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            set layer ""
+        }
+    }
+    close $handle
+}

@@ -16,6 +16,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/str_func.sdc
 source $platform_dir/setRC.tcl
+use_lef_via_resistance
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -53,8 +54,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
 report_slack "repaired"

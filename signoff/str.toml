@@ -54,3 +54,21 @@ workload = "test=workload"
 # a release of over 10,000 cells leaves them out, so whole runs do the same.
 [decks]
 extra_rules = false
+
+# Registers are word aligned, so the byte address bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1 and 0 are ignored"
+
+# No register has bits 31 to 24
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "the widest writable field is 24 bits, so the top write byte and its strobe are ignored"
+
+# The slave answers OKAY or SLVERR only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "OKAY (00) and SLVERR (10) differ only in bit 1; EXOKAY and DECERR are never given"

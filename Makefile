@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
+	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -154,6 +154,17 @@ check-reset:
 check-reset-fails:
 	tclsh tests/cases/unreset_output.tcl
 
+# Hold the symbol and loop latencies to their limits in simulation of a netlist, the final one by default
+LATENCY_NETLIST ?= $(FLOW)/6_final.v
+check-latency: $(LATENCY_NETLIST)
+	LATENCY_NETLIST=$(LATENCY_NETLIST) tclsh scripts/latency_check.tcl
+
+# Show that the latency simulation fails on a netlist with late symbol outputs
+check-latency-fails: $(FLOW)/1_synth.v
+	$(OPENROAD) tests/cases/late_symbols.tcl
+	! LATENCY_NETLIST=build/latency_check/late_symbols.v tclsh scripts/latency_check.tcl | tee build/latency_check/late_symbols.log
+	grep -q "latency_check: FAIL track2: BENCH FAIL: output 0 missing" build/latency_check/late_symbols.log
+
 # Write the supply feed points of the IR-drop analysis from the power grid
 power-sources: $(FLOW)/3_pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl
@@ -172,6 +183,10 @@ signoff: $(FLOW)/6_final.gds
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	RESET_NETLIST=$(FLOW)/6_final.v $(MAKE) check-reset || { echo "signoff: check-reset on the final netlist failed"; status=1; }; \
+	for netlist in $(FLOW)/1_synth.v $(FLOW)/6_final.v; do \
+		LATENCY_NETLIST=$$netlist $(MAKE) check-latency || { echo "signoff: check-latency on $$netlist failed"; status=1; }; \
+	done; \
+	$(MAKE) check-latency-fails || { echo "signoff: check-latency-fails failed"; status=1; }; \
 	exit $$status
 
 # Draw a layout; the GUI needs a display, so it runs under a virtual one

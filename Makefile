@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
+	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -165,6 +165,15 @@ check-latency-fails: $(FLOW)/1_synth.v
 	! LATENCY_NETLIST=build/latency_check/late_symbols.v tclsh scripts/latency_check.tcl | tee build/latency_check/late_symbols.log
 	grep -q "latency_check: FAIL track2: BENCH FAIL: output 0 missing" build/latency_check/late_symbols.log
 
+# Hold the sample inputs at the fast corner on the final database (R9 of the design review)
+check-sample-hold: $(FLOW)/6_final.odb
+	$(OPENROAD) scripts/sample_hold.tcl
+
+# Show that the sample hold check fails when an input register loses its delay cells
+check-sample-hold-fails: $(FLOW)/6_final.odb
+	$(OPENROAD) tests/cases/bypass_sample_delay.tcl
+	! HOLD_DB=$(FLOW)/tests/bypass.odb $(OPENROAD) scripts/sample_hold.tcl
+
 # Write the supply feed points of the IR-drop analysis from the power grid
 power-sources: $(FLOW)/3_pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl
@@ -179,7 +188,7 @@ signoff: $(FLOW)/6_final.gds
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
 	signoff run signoff/str.toml --out build/signoff/str -j 8 || status=1; \
-	for check in check-final check-clock check-scan check-reset check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails; do \
+	for check in check-final check-clock check-scan check-reset check-sample-hold check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails check-sample-hold-fails; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	RESET_NETLIST=$(FLOW)/6_final.v $(MAKE) check-reset || { echo "signoff: check-reset on the final netlist failed"; status=1; }; \

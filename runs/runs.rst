@@ -75,5 +75,48 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      - :doc:`placement_3`
+   * - R1
+     - 4fd619b [#r1]_
+     - GDS, whole sign-off stopped in DRC
+     - -2.048
+     - -119.3
+     - -0.106
+     - 0
+     - not finished
+     - 59,320
+     - 2.727
+     - :doc:`route_1`
+   * - R2
+     - 5096b79
+     - GDS, whole sign-off
+     - -0.667
+     - -21.8
+     - +0.012
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_2`
+   * - R3
+     - b520967
+     - repair on the routed wires, stopped [#r3]_
+     - -0.109
+     - -0.1
+     - +0.050
+     - 0
+     - 0 (router)
+     - 59,320
+     - 2.727
+     -
 
-Area is the synthesized cell area with the SRAMs (1.881 mm2 of it).
+Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
+R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
+flow's own figures otherwise.
+
+.. [#r1] The flow of 4fd619b with the repair round on the global routes that
+   5096b79 committed.
+.. [#r3] The first run on the fixed outline. Global routing gave -2.548 ns as
+   routed and -0.658 ns after repair, and the routed wires -1.186 ns as
+   extracted and -0.109 ns after repair. The stage then stopped, because its
+   script was edited while it ran, and the run was not repeated, since the
+   clock fault found in run R2 called for a new tree.

@@ -67,7 +67,11 @@ The clock stage moves a register that hangs far from its branch buffer onto
 the nearest leaf of the same branch. An ungated register matched any leaf
 above no clock gate, and ``u_regs.irq_level``, which sits beside the AXI
 slave, went onto a leaf of the ``axi_clk`` tree. The equivalence checks found
-it. A branch is now named by its clock gate and its root buffer.
+it, and so did the project's own checks on the final database: the scan
+shift simulation stopped at chain 6 (``FAIL chain 6 passes nothing in 998
+cycles``), and the floorplan check reported ``chain 6 holds
+u_regs.irq_level$_SDFF_PN0_, which is not on clk``. A branch is now named by
+its clock gate and its root buffer.
 
 The flow's final report read 0.6 ns better than the sign-off. The platform's
 RC script sets the resistance of Via1 to Via4 to 2 ohm, a tenth of the

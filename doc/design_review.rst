@@ -93,8 +93,8 @@ First review
        gate, which opens on any access and in the cycle after a read. The
        clock script holds read registers to at most 0.3 ns earlier than
        their macro.
-     - clock script on every routed database, SRAM read paths in the timing
-       reports
+     - the clock check (``make check-clock``) on every routed database, SRAM
+       read paths in the timing reports
    * - R9
      - Delay cells are about 2.4 times slower at the slow corner than at the
        fast one, so a chain sized at the slow corner misses hold on the
@@ -102,8 +102,9 @@ First review
      - low
      - The input delay chain is sized at the fast corner (at least 1.3 ns),
        about 3.1 ns at the slow corner, inside 5.7 ns of set-up room.
-     - fast-corner hold of ``smp_*`` in the first routed sign-off run and in
-       the ECO's
+     - the sample hold check (``make check-sample-hold``) on every final
+       database, with the fast corner alone, and fast-corner hold in each
+       routed sign-off run and in the ECO's
 
 Second review
 -------------

@@ -94,14 +94,18 @@ puts "clock_check: [llength $symbol_registers] symbol output registers, $late af
 # Check each SRAM's read registers against its clock pin
 dict for {sram sram_time} $sram_clocks {
     set outputs [get_pins -of_objects [get_cells $sram] -filter "direction == output"]
-    set registers [get_fanout -from $outputs -flat -endpoints_only -only_cells]
+    # Skip the antenna diodes beside the SRAM pins, which end the fanout too
+    set registers {}
+    set register_times {}
+    foreach inst [get_fanout -from $outputs -flat -endpoints_only -only_cells] {
+        set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
+        if {$clock_pin eq ""} continue
+        lappend registers $inst
+        lappend register_times [arrival $clock_pin]
+    }
     if {[llength $registers] == 0} {
         fail "SRAM $sram has no read registers"
         continue
-    }
-    set register_times {}
-    foreach inst $registers {
-        lappend register_times [arrival [get_pins -of_objects $inst -filter "name == CLK"]]
     }
     set first [tcl::mathfunc::min {*}$register_times]
     puts [format "clock_check: %s clock %.3f ns, %d read registers from %.3f ns" $sram $sram_time [llength $registers] $first]

@@ -108,6 +108,17 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      -
+   * - R4
+     - 55d1517
+     - GDS; whole sign-off on the routed database [#r4]_
+     - -1.039
+     - -14.5
+     - -0.113
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_4`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -120,3 +131,8 @@ flow's own figures otherwise.
    extracted and -0.109 ns after repair. The stage then stopped, because its
    script was edited while it ran, and the run was not repeated, since the
    clock fault found in run R2 called for a new tree.
+
+.. [#r4] The sign-off ran on the routed database before the repair stage on the
+   routed wires. The final database after that stage reads -2.582 ns in the
+   flow's own report (TNS -1,603.6 ns), because the repair sized new nets from
+   wire-load models.

@@ -8,39 +8,59 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Placed layout, run P3](runs/images/place_3.png)
+![Routed layout, run R4](runs/images/route_4.png)
 
-The design is **not signed off**. The figures below come from the runs named
-in each row.
+The design is **not signed off**. The RTL is frozen and the outline is fixed
+at 3,311.52 x 1,655.64 um of core (3,321.12 x 1,670.76 um die, 5,548,794
+um2). The last whole sign-off run was made on the routed database of run R4
+(flow of commit 55d1517), before its repair stage on the routed wires; its
+misses are listed in `signoff/pending`, and its figures are recorded in
+`runs/signoff.csv`, which `signoff run --record` wrote. The figures below
+come from the runs named in each row, and the run records in `runs/` give
+the details.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Search pass at the slowest step | at most 28,000 cycles | 27,344 | bench `workload` (6e02260) |
-| Window-to-output latency | at most 8 cycles | 7, or 8 behind a second interpolant | bench `track2`, `track_below2` (6e02260) |
-| Error-to-NCO latency | at most 7 cycles | 4, outputs match the model | bench `track*` (6e02260) |
-| Line and branch coverage | at least 90% | 98.8% and 97.7% | `signoff --only coverage` (6e02260) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` (6e02260) |
-| Cells | about 32,000 | 59,320 logic cells | synthesis in placement P2 (6e02260) |
-| Placed worst slack, slow corner | at least -0.42 ns | +0.342 ns | placement P3 (fb565ce) |
-| Setup slack, slow corner, routed | at least 0 | not yet routed | |
-| Hold slack, fast corner, routed | at least 0 | not yet routed | |
-| Clock insertion delay and spread | 3.0 ns and 0.6 ns | spread about 1.4 ns, first tree | clock tree P3 (fb565ce) |
-| Utilization | 54 +/- 2% | 57.8% before the tree, outline provisional | placement P2 (6e02260) |
-| Static IR drop | 3% per rail | not run | |
+| Search pass at the slowest step | at most 28,000 cycles | 27,344 | sign-off bench, R4 (55d1517) |
+| Window-to-output latency | at most 8 cycles | 8 (track2 and track_below2), 7 (track4) | latency check, synthesized netlist (c9e80e8) |
+| Error-to-NCO latency | at most 7 cycles | 4 | latency check, synthesized netlist (c9e80e8) |
+| Line and branch coverage | at least 90% | 98.8% and 97.7% | sign-off, R4 (55d1517) |
+| Mutants caught | all of the sign-off's bars | 90% of all, 95% of control | sign-off, R4 (55d1517) |
+| Cells | about 32,000 | 59,320 logic cells | synthesis (6e02260) |
+| Setup slack, slow corner | at least 0 | -1.039 ns, 23 endpoints | sign-off, R4 routed, before repair (55d1517) |
+| Hold slack, fast corner | at least 0 | -0.113 ns, 81 endpoints | sign-off, R4 routed, before repair (55d1517) |
+| Sample input hold, fast corner | at least 0 | +0.119 ns | sample hold check, R4 routed (55d1517) |
+| Clock insertion delay | at most 3.0 ns | 3.507 ns (2.704 ns at the tree stage) | clock check, R4 routed (55d1517) |
+| Clock spread | at most 0.6 ns | 1.077 ns (0.401 ns at the tree stage) | clock check, R4 routed (55d1517) |
+| Utilization | 54 +/- 2% | 54.3% | floorplan check, R4 routed (55d1517) |
+| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the chip grid's crossings | sign-off, R4 routed (55d1517) |
+| DRC and LVS | clean | no DRC marker (the kit's main rules), LVS 11 of 11 items | sign-off, R4 routed (55d1517) |
 
 ## Status
 
-Closed: the specification and interface description, the design review table,
-the bit-exact reference model and its cases, the full RTL at six lanes, the
-self-checking testbench (twelve runs, all passing), coverage and mutants, the
-constraints for both modes, and the flow through placement (worst setup slack
-+0.342 ns at the slow corner) with the early sign-off passing on the placed
-database. Scan stitching and the clock tree stages exist and have run once.
+Closed: the specification, interface description and integration notes, the
+design review table, the bit-exact reference model and its cases, the full
+RTL at six lanes (frozen), the self-checking testbench, coverage and mutants
+in CI, the constraints for both modes, the fixed outline with the ECO area
+blocked, and the flow from synthesis to the GDS with a repair stage on the
+routed wires. The project's own checks (floorplan, clock tree, scan shift,
+four-state reset, netlist latencies, sample hold) run in `make signoff`, each
+with a planted fault that it catches.
 
-Open: the clock tree's spread, a blockage that keeps the north part of the
-east column free for the ECO, routing, the GDS, the scan shift and clock
-checks on the final database, the whole sign-off run, RTL freeze with the
-final outline, the ECO revision and the hand-off views.
+Open, with their figures in `signoff/pending`:
+
+- Timing on the routed wires. Setup and hold miss on long nets that run the
+  length of the core (the register file to the sweep sequencer, the core
+  reset to the score unit, the AXI write data to the register file). The
+  repair stage on the extracted wires sizes its new nets from wire-load
+  models, so after rerouting run R4's final database reads -2.582 ns in the
+  flow's own report. That stage must estimate new nets from their global
+  routes, and the final database has not had a whole sign-off run.
+- Slew and capacitance on the same long nets and on some SRAM read registers.
+- The clock tree. Its routed insertion delay and spread are well above the
+  estimates that the tree stage balances against, so the tree must be
+  balanced against routed clock wires.
+- The ECO revision and the hand-off views (LEF, Liberty, SPEF and SDC).
 
 ## Building and testing
 
@@ -51,16 +71,35 @@ kit in `$PDK_ROOT`. The test command, which CI runs, is
     bash .ci/run
 
 It runs `make ci`: the function checks (`signoff run signoff/str.toml --only
-lock,design,bench,coverage,mutants`), the flow through placement with its
-stop conditions and their planted faults, the floorplan check on the placed
-design and on a damaged copy, and `signoff run --early` on the placed
-database. Single stages are `make synth`, `floorplan`, `pdn`, `global_place`
-and `place`, and `make cases` regenerates the testbench cases from the
-reference model.
+lock,design,bench,coverage,mutants`), the four-state reset simulation and its
+planted fault, the flow through placement with its stop conditions and their
+planted faults, the floorplan check on the placed design and on a damaged
+copy, and `signoff run --early` on the placed database. It takes about 19
+minutes.
+
+`make signoff` builds every stage from a clean checkout to the GDS (about
+three hours on 8 threads, most of it detailed routing) and then runs the
+whole sign-off and the project's own checks on the final database, each with
+its planted fault:
+
+| Target | Check |
+|---|---|
+| `check-final` | utilization, SRAM strips and keep-outs, the ECO area, pin sides, scan chains |
+| `check-clock` | insertion delay, spread, symbol registers against the mean, SRAM read registers against their macro |
+| `check-scan` | a pattern flushed through every scan chain of the final netlist |
+| `check-reset` | no control output unknown after either reset (RTL and final netlist) |
+| `check-latency` | both fixed latencies in simulation of the synthesized and the final netlist |
+| `check-sample-hold` | hold of the sample inputs at the fast corner |
+
+Single stages are `make synth`, `floorplan`, `pdn`, `global_place`, `scan`,
+`place`, `cts`, `repair`, `global_route`, `route`, `route_repair`, `final`
+and `gds`. A stage runs again when the content of its inputs changes. `make
+cases` regenerates the testbench cases from the reference model, and `make
+power-sources` the supply feed points of the IR-drop analysis.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | reference model and case generator |

@@ -101,7 +101,8 @@ with diodes, for up to three rounds, before it fills the rows.
 At 59.8% on the routed database, utilization was above the 54 +/- 2% target,
 with 1,077,171 um2 of standard cells (tree, repair and hold buffers and
 diodes, without fill) and 1,880,949 um2 of SRAM. The outline was then fixed
-from these figures at 3,311.52 x 1,655.64 um of core, which is 53.95%.
+from these figures at 3,311.52 x 1,655.64 um of core, which is 53.95%, in a
+die of 3,321.12 x 1,670.76 um (5,548,794 um2).
 
 Not run on this database: the clock check, the scan shift simulation, and the
 latency and reset simulations of the final netlist, because the netlist could

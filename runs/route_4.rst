@@ -89,8 +89,10 @@ The project's checks on the same database gave:
      - pass, worst +0.119 ns at the fast corner
    * - scan shift (``scan_shift_check.tcl``)
      - pass, every chain flushed
-   * - four-state reset (``reset_check.tcl``), final netlist
+   * - four-state reset (``reset_check.tcl``), netlist
      - pass
+   * - latencies (``latency_check.tcl``), netlist
+     - pass, window 8, 7 and 8 cycles, loop 4 cycles
 
 On the final database of the run the floorplan check gave 54.3%, the clock
 check 2.430 to 3.460 ns with a spread of 1.029 ns, and the sample hold check
@@ -118,7 +120,8 @@ that run the length of the core: from the register file in the east column to
 the sweep sequencer in the west column, from the core reset to the score unit,
 and from the bank read registers along their channel.
 
-The four-state reset simulation of this database's netlist passed. Its
-latency simulation had not finished when this record was written, and on the
-final database after the repair stage neither the latency nor the reset and
-scan simulations were run.
+The four-state reset simulation of this database's netlist passed, and its
+latency simulation gave a window latency of 8, 7 and 8 cycles (track2, track4,
+track_below2) and a loop latency of 4. On the final database after the
+repair stage neither the latency nor the reset and scan simulations were
+run.

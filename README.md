@@ -22,8 +22,8 @@ the details.
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Search pass at the slowest step | at most 28,000 cycles | 27,344 | sign-off bench, R4 (55d1517) |
-| Window-to-output latency | at most 8 cycles | 8 (track2 and track_below2), 7 (track4) | latency check, synthesized netlist (c9e80e8) |
-| Error-to-NCO latency | at most 7 cycles | 4 | latency check, synthesized netlist (c9e80e8) |
+| Window-to-output latency | at most 8 cycles | 8 (track2 and track_below2), 7 (track4) | latency check, synthesized netlist (c9e80e8) and R4 routed netlist (55d1517) |
+| Error-to-NCO latency | at most 7 cycles | 4 | latency check, synthesized netlist (c9e80e8) and R4 routed netlist (55d1517) |
 | Line and branch coverage | at least 90% | 98.8% and 97.7% | sign-off, R4 (55d1517) |
 | Mutants caught | all of the sign-off's bars | 90% of all, 95% of control | sign-off, R4 (55d1517) |
 | Cells | about 32,000 | 59,320 logic cells | synthesis (6e02260) |
@@ -78,7 +78,7 @@ copy, and `signoff run --early` on the placed database. It takes about 19
 minutes.
 
 `make signoff` builds every stage from a clean checkout to the GDS (about
-three hours on 8 threads, most of it detailed routing) and then runs the
+three hours on 8 threads, most of it routing, in run R4) and then runs the
 whole sign-off and the project's own checks on the final database, each with
 its planted fault:
 

@@ -1,6 +1,7 @@
 # Cassiabark-STR clock tree
 
 source flow/platform.tcl
+source flow/routing.tcl
 set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
@@ -20,18 +21,166 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_wire_rc -clock -layer Metal4
 
-# Build both trees
+# Build the core clock trunk by hand
+# Left to itself, the tree builder hangs the ten clock gates at the leaves of the ungated registers' tree, six
+# levels down, and its branch points fall on the SRAM strips, so legalization moves them up to 1.1 mm from
+# their sinks. Those long nets came 0.5 ns later on the routed wires than estimated (run R4). The trunk
+# places each node among the sinks it drives: a root at the clock pin, taps at the centres of groups of
+# sinks, and a buffer for every two to four taps above them.
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Create a clock buffer at a point, driving a new net
+proc trunk_buffer {name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Return the mean point of a list of points
+proc centre {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Group the sinks on the clock pin's net by k-means
+# Distances count y four times over, so that a group stays within one band between SRAM strips.
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+}
+set sinks [lsort -integer -index 0 $sinks]
+set group_count 12
+set centres {}
+for {set group 0} {$group < $group_count} {incr group} {
+    lappend centres [lrange [lindex $sinks [expr {($group * 2 + 1) * [llength $sinks] / (2 * $group_count)}]] 0 1]
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+    set members [lrepeat $group_count {}]
+    foreach sink $sinks {
+        lassign $sink x y
+        set best 0
+        set best_distance inf
+        for {set group 0} {$group < $group_count} {incr group} {
+            lassign [lindex $centres $group] centre_x centre_y
+            set distance [expr {abs($x - $centre_x) + 4.0 * abs($y - $centre_y)}]
+            if {$distance < $best_distance} {
+                set best $group
+                set best_distance $distance
+            }
+        }
+        lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set centres [lmap group_members $members {expr {[llength $group_members] ? [centre $group_members] : [list 0 0]}}]
+}
+
+# Place a tap at the sink nearest each group's centre
+# A tap drives the group's clock gates, and a buffer at the same point drives its registers, whose net the tree
+# builder then buffers.
+set taps {}
+set register_nets {}
+for {set group 0} {$group < $group_count} {incr group} {
+    set group_members [lindex $members $group]
+    if {[llength $group_members] == 0} continue
+    lassign [lindex $centres $group] centre_x centre_y
+    set nearest [lindex [lsort -real -index 3 [lmap sink $group_members {
+        list {*}$sink [expr {abs([lindex $sink 0] - $centre_x) + abs([lindex $sink 1] - $centre_y)}]
+    }]] 0]
+    lassign $nearest x y
+    set tap [trunk_buffer clock_tap_$group $x $y]
+    set registers [trunk_buffer clock_registers_$group $x $y]
+    [$registers findITerm A] connect [[$tap findITerm X] getNet]
+    set gates 0
+    foreach sink $group_members {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            $iterm connect [[$tap findITerm X] getNet]
+            incr gates
+        } else {
+            $iterm connect [[$registers findITerm X] getNet]
+        }
+    }
+    lappend taps [list $x $y $tap]
+    lappend register_nets [[[$registers findITerm X] getNet] getName]
+    puts [format "cts: tap %d at (%.0f, %.0f) um, %d registers and %d clock gates" $group \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength $group_members] - $gates}] $gates]
+}
+
+# Join the taps in a tree of buffers, splitting the wider side of each set in two until four or fewer remain
+# Each node stands at the centre of its taps, and the top one at the clock pin.
+set trunk_nodes 0
+proc join_taps {taps {name ""} {location ""}} {
+    if {$name eq ""} {
+        set name clock_trunk_[incr ::trunk_nodes]
+        set location [centre [lmap tap $taps {lrange $tap 0 1}]]
+    }
+    set node [trunk_buffer $name {*}$location]
+    if {[llength $taps] <= 4} {
+        set loads $taps
+    } else {
+        set xs [lmap tap $taps {lindex $tap 0}]
+        set ys [lmap tap $taps {lindex $tap 1}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -real -index $index $taps]
+        set half [expr {[llength $sorted] / 2}]
+        set loads [list [join_taps [lrange $sorted 0 [expr {$half - 1}]]] [join_taps [lrange $sorted $half end]]]
+    }
+    foreach load $loads {
+        [[lindex $load 2] findITerm A] connect [[$node findITerm X] getNet]
+    }
+    return [list {*}[$node getLocation] $node]
+}
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [lindex [join_taps $taps clock_root [list [$pin_box xMin] [expr {[$pin_box yMax] + 10 * $dbu}]]] 2]
+[$root findITerm A] connect $clock_net
+global_connect
+detailed_placement
+puts "cts: trunk of [llength $taps] taps, $trunk_nodes buffers and a root"
+
+# Build the trees below the taps, the clock gates and the register clock
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters take 8 sinks at most.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+set tree_nets [list {*}$register_nets [[[$block findBTerm axi_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -distance_between_buffers 400 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
     -balance_levels -no_insertion_delay -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 detailed_placement
 
+# Estimate the clock wires from global routes
+# Placement estimates miss the detours of clock nets around the SRAM strips, which only Metal5 crosses. On
+# the routed wires of run R4 they read the clock arrivals 0.48 ns early on average, and correlated with
+# them by 0.18, where global routes read them 0.16 ns early and correlated by 0.92. Each call routes the
+# whole design again. Buffers are inserted on placement estimates, since insert_buffer stopped with EST-0104
+# (inconsistent parasitics state) on global-route ones.
+reserve_routing_capacity
+proc estimate_clock {} {
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # Time the clocks as built, with port budgets from the mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/str_func.sdc
-estimate_parasitics -placement
+estimate_clock
 
 # Return the latest rising clock arrival at a pin, in ns
 proc arrival {pin} {
@@ -80,9 +229,11 @@ proc report_tree {stage sinks} {
     foreach sink $sinks {
         lappend times [lindex $sink 1]
     }
-    set earliest [tcl::mathfunc::min {*}$times]
-    set latest [tcl::mathfunc::max {*}$times]
+    set sorted [lsort -real -index 1 $sinks]
+    set earliest [lindex $sorted 0 1]
+    set latest [lindex $sorted end 1]
     puts [format "cts: %s, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" $stage $earliest $latest [mean $times] [expr {$latest - $earliest}]]
+    puts "cts: earliest [[lindex $sorted 0 0] getName /], latest [[lindex $sorted end 0] getName /]"
 }
 
 # Delay a clock pin by a number of buffers placed beside its cell
@@ -142,6 +293,7 @@ proc leaf_heads {sinks} {
 # Raise each group whose mean lies below a target by buffers of an estimated delay, then legalize and time again
 # A group's latest sink stays within a ceiling, and its early leaves are raised later.
 proc raise_groups {groups target ceiling step} {
+    estimate_parasitics -placement
     set raised 0
     set added 0
     dict for {head members} $groups {
@@ -157,7 +309,7 @@ proc raise_groups {groups target ceiling step} {
         incr added $count
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock
     return "$raised groups raised by $added buffers"
 }
 
@@ -233,23 +385,24 @@ foreach sink $sinks {
 }
 if {$splits || $far} {
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock
     set sinks [measure_sinks]
     report_tree "$splits buffers split clock nets, $far far sinks moved to leaves" $sinks
 }
 
-# Raise every branch to the latest one, plus a step
+# Raise every branch to just below the latest one, never past the latest sink
 # The tree is built without the tool's latency balancing, which delays every branch to the slowest, and is balanced here.
 # A buffer adds 0.12 to 0.14 ns here, so the first pass takes the larger figure and the second fills the rest.
 set target 0.0
+set ceiling 0.0
 dict for {head members} [branch_heads $sinks] {
     set times {}
     foreach sink $members {
         lappend times [lindex $sink 1]
     }
-    set target [expr {max($target, [mean $times] + 0.10)}]
+    set target [expr {max($target, [mean $times] - 0.10)}]
+    set ceiling [expr {max($ceiling, [tcl::mathfunc::max {*}$times])}]
 }
-set ceiling [expr {$target + 0.2}]
 puts [format "cts: target arrival %.3f ns, ceiling %.3f ns" $target $ceiling]
 foreach step {0.14 0.12} {
     puts "cts: branches, [raise_groups [branch_heads $sinks] $target $ceiling $step]"
@@ -313,7 +466,7 @@ set leaves [expr {([llength $registers] + 7) / 8}]
 $tap setLocation {*}[[lindex $gates 0] getLocation]
 $tap setPlacementStatus PLACED
 detailed_placement
-estimate_parasitics -placement
+estimate_clock
 
 # Delay the tap to just below the mean
 set sinks [measure_sinks]
@@ -327,9 +480,10 @@ foreach sink $sinks {
 }
 set count [expr {int(floor(([mean $all_times] - 0.10 - [tcl::mathfunc::max {*}$symbol_times]) / 0.12))}]
 if {$count > 0} {
+    estimate_parasitics -placement
     delay_clock [$tap findITerm A] $count
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock
 }
 set sinks [measure_sinks]
 set symbol_times {}
@@ -346,6 +500,9 @@ report_tree "symbol tap added" $sinks
 repair_clock_nets
 detailed_placement
 check_placement
+estimate_clock
+set sinks [measure_sinks]
+report_tree "on global routes" $sinks
 report_clock_skew -digits 3 > $build_dir/reports/cts_skew.rpt
 
 # Repair setup at the slow corner, with port budgets from the mean arrival of the tree as built

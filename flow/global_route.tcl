@@ -1,6 +1,7 @@
 # Cassiabark-STR global routing
 
 source flow/platform.tcl
+source flow/routing.tcl
 set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
@@ -65,13 +66,8 @@ check_placement
 # Metal1 carries the rails and cell pins. TopMetal1 and TopMetal2 stay free of signals.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Reserve capacity on the lower layers for the detailed router
-# Reserving 0.65 of Metal2 and 0.5 of Metal3 still overflowed after 70 rerouting iterations,
-# while these figures route without overflow at 36% use of both.
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+# Reserve capacity for the detailed router
+reserve_routing_capacity
 
 # Report the worst slack of each kind
 proc report_slack {stage} {

@@ -22,7 +22,7 @@ cts: $(FLOW)/5_1_tree.odb
 repair: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_2_route.odb
-route_repair: $(FLOW)/6_3_repair.odb
+route_repair: $(FLOW)/6_4_repair.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -78,7 +78,7 @@ $(FLOW)/place.sha: $(FLOW)/4_2_scan.odb flow/place.tcl flow/platform.tcl $(CONST
 $(FLOW)/4_place.odb: $(FLOW)/place.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
-$(FLOW)/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl flow/platform.tcl flow/routing.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/5_1_tree.odb: $(FLOW)/cts.sha
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -89,7 +89,7 @@ $(FLOW)/5_cts.odb: $(FLOW)/repair.sha
 	$(call run,repair,$(OPENROAD) flow/repair.tcl)
 	$(call run,repair_shift,$(OPENROAD) flow/repair_shift.tcl)
 
-$(FLOW)/global_route.sha: $(FLOW)/5_cts.odb flow/global_route.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/global_route.sha: $(FLOW)/5_cts.odb flow/global_route.tcl flow/platform.tcl flow/routing.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_1_grt.odb: $(FLOW)/global_route.sha
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
@@ -100,15 +100,24 @@ $(FLOW)/route.sha: $(FLOW)/6_1_grt.odb flow/route.tcl flow/platform.tcl FORCE
 $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW)/6_2_route.spef: $(FLOW)/6_2_route.odb flow/extract.tcl
-	$(call run,extract,$(OPENROAD) flow/extract.tcl)
+# Repair in two rounds, each on the extracted wires of the last
+$(FLOW)/6_2_route.spef: $(FLOW)/6_2_route.odb flow/extract.tcl flow/routing.tcl
+	$(call run,extract,EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route.spef flow/route_repair.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
-	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
+	$(call run,route_repair,REPAIR_INPUT=6_2_route REPAIR_OUTPUT=6_3_repair $(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW)/final.sha: $(FLOW)/6_3_repair.odb flow/final.tcl flow/platform.tcl FORCE
+$(FLOW)/6_3_repair.spef: $(FLOW)/6_3_repair.odb flow/extract.tcl flow/routing.tcl
+	$(call run,extract_2,EXTRACT_STAGE=6_3_repair $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair.spef flow/route_repair.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
+	$(call run,route_repair_2,REPAIR_INPUT=6_3_repair REPAIR_OUTPUT=6_4_repair $(OPENROAD) flow/route_repair.tcl)
+
+$(FLOW)/final.sha: $(FLOW)/6_4_repair.odb flow/final.tcl flow/platform.tcl flow/routing.tcl FORCE
 	$(stamp)
 $(FLOW)/6_final.odb: $(FLOW)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -1,12 +1,13 @@
 # Cassiabark-STR final database and views
 
 source flow/platform.tcl
+source flow/routing.tcl
 set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
 
 # Read the repaired design, slow corner and constraints
-read_db $build_dir/6_3_repair.odb
+read_db $build_dir/6_4_repair.odb
 read_liberty $cell_lib(slow)
 foreach master $sram_masters {
     read_liberty [sram_view $master lib slow]
@@ -22,11 +23,8 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # Extract parasitics
-use_lef_via_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_corner_parasitics $build_dir/6_final
+read_spef $build_dir/6_final_slow.spef
 
 # Report slow-corner timing on the extracted wires
 set report $build_dir/reports/final_timing.rpt

@@ -4,8 +4,11 @@ source flow/platform.tcl
 set build_dir build/flow
 set_thread_count 8
 
-# Read the routed design, both corners and constraints as built
-read_db $build_dir/6_2_route.odb
+# Read the routed design of this round, both corners and constraints as built
+# Each round repairs one database on its own extracted wires and writes the next.
+set input $build_dir/$::env(REPAIR_INPUT)
+set output $build_dir/$::env(REPAIR_OUTPUT)
+read_db $input.odb
 define_corners slow fast
 foreach corner {slow fast} {
     read_liberty -corner $corner $cell_lib($corner)
@@ -29,11 +32,11 @@ proc report_slack {stage} {
 
 # Read the extracted wires
 # Nets that cross an SRAM strip detour far beyond their estimates, so repair before routing misses them.
-if {![file exists $build_dir/6_2_route.spef]} {
-    error "route_repair: $build_dir/6_2_route.spef is missing"
-}
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_2_route.spef
+    if {![file exists ${input}_$corner.spef]} {
+        error "route_repair: ${input}_$corner.spef is missing"
+    }
+    read_spef -corner $corner ${input}_$corner.spef
 }
 report_slack "extracted"
 
@@ -50,15 +53,61 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [cell_place $inst]
 }
 
+# Keep new buffers off the reset trees, whose buffers may only be resized
+# Repair sizes new nets from wire-load models, since only the routed nets have parasitics. On the core reset
+# tree that put a sg13g2_buf_1 on a 0.6 pF route (run R4). A reset tree is every net from a buffer chain
+# down to RESET_B pins.
+set reset_nets {}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+            lappend reset_nets $net
+            break
+        }
+    }
+}
+set held {}
+while {[llength $reset_nets]} {
+    set net [lindex $reset_nets end]
+    set reset_nets [lrange $reset_nets 0 end-1]
+    if {[dict exists $held [$net getName]]} continue
+    dict set held [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend reset_nets [[[$driver getInst] findITerm A] getNet]
+    }
+}
+foreach name [dict keys $held] {
+    [$block findNet $name] setDoNotTouch 1
+}
+puts "route_repair: [dict size $held] reset nets held"
+
 # Repair slew, capacitance, setup and hold on the extracted wires
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
-detailed_placement
 report_slack "repaired"
+foreach name [dict keys $held] {
+    [$block findNet $name] setDoNotTouch 0
+}
+
+# Legalize only new and resized cells, so that routed neighbours keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
 
 # Remove the wires of every net whose pins changed, moved or were resized, so that the router routes them again
 set rerouted 0
@@ -76,16 +125,24 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "route_repair: $rerouted nets to route again"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} {
+        incr added
+    }
+}
+puts "route_repair: $added cells added, $rerouted nets to route again"
 
 # Route the changed nets, and repair antennas on them
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    puts "route_repair: antenna repair, round $round"
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    global_connect
-    detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 1
+if {$rerouted > 0} {
+    detailed_route -output_drc $build_dir/reports/$::env(REPAIR_OUTPUT)_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        puts "route_repair: antenna repair, round $round"
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        global_connect
+        detailed_route -output_drc $build_dir/reports/$::env(REPAIR_OUTPUT)_drc.rpt -verbose 1
+    }
 }
 
 # Fill the rows again, without decap
@@ -94,4 +151,4 @@ global_connect
 check_placement
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
-write_db $build_dir/6_3_repair.odb
+write_db $output.odb

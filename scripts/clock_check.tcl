@@ -16,7 +16,7 @@ read_sdc constraints/str_func.sdc
 source $platform_dir/setRC.tcl
 
 # Take extracted parasitics where the database has them, else estimate from placement with the clock on Metal4 as routed
-set spef [file rootname $database].spef
+set spef [file rootname $database]_slow.spef
 if {[file exists $spef]} {
     puts "clock_check: reading $spef"
     read_spef $spef

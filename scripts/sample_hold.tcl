@@ -5,7 +5,7 @@ set database build/flow/6_final.odb
 if {[info exists ::env(HOLD_DB)]} {
     set database $::env(HOLD_DB)
 }
-set spef [file rootname $database].spef
+set spef [file rootname $database]_fast.spef
 foreach file [list $database $spef] {
     if {![file exists $file]} {
         puts "sample_hold: FAIL no file $file"

@@ -18,4 +18,4 @@ foreach inst [$block getInsts] {
 
 file mkdir build/flow/tests
 write_db build/flow/tests/bypass.odb
-file copy -force [file rootname $database].spef build/flow/tests/bypass.spef
+file copy -force [file rootname $database]_fast.spef build/flow/tests/bypass_fast.spef

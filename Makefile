@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image FORCE
+	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -125,6 +125,18 @@ $(FLOW)/6_final.odb: $(FLOW)/final.sha
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/stream.py
 	$(call run,gds,klayout -b -r flow/stream.py -rd design=str_top -rd def_file=$(FLOW)/6_final.def \
 		-rd gds_file=$@ -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')")
+
+# Write the views of a revision, the base one by default, each corner in an OpenROAD session of its own
+VIEWS_DB ?= $(FLOW)/6_final.odb
+VIEWS_GDS ?= $(FLOW)/6_final.gds
+VIEWS_SDC ?= constraints/str_func.sdc
+VIEWS_DIR ?= $(FLOW)/views
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_GDS=$(VIEWS_GDS) VIEWS_SDC="$(VIEWS_SDC)" VIEWS_DIR=$(VIEWS_DIR)
+views: $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SDC) flow/views.tcl flow/views_corner.tcl flow/platform.tcl flow/routing.tcl
+	$(call run,views,$(VIEWS_ENV) $(OPENROAD) flow/views.tcl)
+	$(call run,views_slow,$(VIEWS_ENV) VIEWS_CORNER=slow $(OPENROAD) flow/views_corner.tcl)
+	$(call run,views_typical,$(VIEWS_ENV) VIEWS_CORNER=typical $(OPENROAD) flow/views_corner.tcl)
+	$(call run,views_fast,$(VIEWS_ENV) VIEWS_CORNER=fast $(OPENROAD) flow/views_corner.tcl)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW)/4_place.odb

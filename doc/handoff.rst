@@ -1,0 +1,193 @@
+Cassiabark-STR hand-off views
+=============================
+
+``str_top`` goes to chip integration as a hard block in two revisions, the
+base revision and the I/O ECO revision. Each revision is handed over as one
+folder of views, written from that revision's final routed database by
+``make views``. The base revision's views are written to
+``build/flow/views`` from ``build/flow/6_final.odb``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``str_top.gds``
+     - copy of the flow's GDS of the revision
+   * - abstract
+     - ``str_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - netlist
+     - ``str_top.v``
+     - ``write_verilog``
+   * - netlist with supply pins
+     - ``str_top_power.v``
+     - ``write_verilog -include_pwr_gnd``
+   * - timing model
+     - ``str_top_CORNER.lib``
+     - ``write_timing_model``
+   * - parasitics
+     - ``str_top_CORNER.spef``
+     - ``extract_parasitics`` on the routed database
+   * - constraints
+     - ``str_top_CORNER.sdc``
+     - ``write_sdc`` after the functional constraints are read
+   * - pin order
+     - ``str_top_pins.csv``
+     - query of the block terminals in the database
+
+``flow/views.tcl`` writes the layout, abstract, netlists and pin order.
+``flow/views_corner.tcl`` writes the timing model, parasitics and constraints
+of one corner, and ``make views`` runs it once for each corner, each in an
+OpenROAD session of its own. With several corners loaded in one session the
+fast model takes the slow corner's clock-to-output delays, which hides hold
+misses at the chip level.
+
+Corners
+-------
+
+CORNER in the file names is the name of the standard cell corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORNER
+     - Standard cells
+     - SRAM views
+     - Wire capacitance
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - ``slow_1p08V_125C``
+     - 1.12 x extracted
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - ``typ_1p20V_25C``
+     - as extracted
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - ``fast_1p32V_m55C``
+     - 0.88 x extracted
+
+The kit has no fast SRAM view at -40 C, so the fast corner uses the one at
+-55 C. The kit's extraction rules hold a single nominal corner, so the slow
+and fast corners scale the extracted ground and coupling capacitance with
+``adjust_rc``, as the sign-off's timing does. Resistance is not scaled.
+
+Abstract
+--------
+
+The abstract contains a pin with its shape for every port, the supply pins
+``VDD`` and ``VSS`` as the TopMetal1 straps, and one obstruction on each layer
+from Metal1 to TopMetal1 that covers the block. Chip wiring can therefore
+cross the block only on TopMetal2, which the block leaves free. Note that the
+obstructions also cover the pin shapes, as ``write_abstract_lef`` draws them,
+and that they end at the top of the block's own shapes, 6.93 um below the
+north edge of the die on the database of run R4.
+
+The script stops with an error when the abstract lacks a drawn pin for a port
+of the database or uses TopMetal2.
+
+Timing model
+------------
+
+Each Liberty file contains one cell, ``str_top``, in a library named
+``str_top_CORNER``. It is a timing model of the routed block, written by
+OpenSTA from the extracted wires and the functional constraints at that
+corner, and not a characterised cell. It contains:
+
+- setup and hold arcs of the timed inputs against ``clk`` or ``axi_clk``,
+- clock-to-output arcs of the timed outputs, as tables over the output load,
+- the minimum and maximum clock insertion delay behind ``clk`` and
+  ``axi_clk``,
+- the input capacitance of each pin, which for the clock pins includes the
+  block's clock input net.
+
+``write_timing_model`` leaves the constraints' port delays, port loads and
+derates out of the model, so you must apply the chip's own derates to the
+block's arcs. The model is of functional mode. ``scan_en``, ``test_mode`` and
+``scan_in`` carry no arcs because the constraints hold them at 0, and a few
+register interface bits that drive nothing or are constant carry none either.
+
+Every port is undriven in the model. ``write_timing_model`` counts a driving
+cell into the arcs of its pin, and the chip's own cells already drive every
+pin, so the delay would be counted twice and the chip's hold checks would read
+better than they are. OpenSTA has no command that removes a driving cell
+(``set_input_transition`` leaves it in force), so the script collects the
+constraints' ``set_driving_cell`` calls while it reads them and applies them
+only after the model is written. Each session prints the ``clk`` to
+``sym_valid`` delay in both states.
+
+Constraints and parasitics
+--------------------------
+
+The SDC is the functional mode as read, including the driving cells of the
+ports. It is written for each corner because the register that stands
+for the mean clock arrival is chosen at each corner, and the chosen register
+can differ. The SPEF of a corner is extracted in the same session from the
+revision's database, with the technology LEF's via resistance.
+
+Pin order
+---------
+
+``str_top_pins.csv`` has one row for each signal port. The supply pins are
+left out because they are the straps in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``pin``
+     - port name, one bit per row (``sym_i[0]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``west``, ``east``, ``south`` or ``north``, the die edge nearest the pin
+   * - ``layer``
+     - routing layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape in die coordinates, origin at the south-west
+       corner
+
+The rows run edge by edge (west, east, south, north), and along each edge
+from its south or west end.
+
+Running a revision
+------------------
+
+``make views`` writes the base revision. The variables below select another
+revision. Each has the base revision's value as its default, in the Makefile
+and in the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Content
+   * - ``VIEWS_DB``
+     - ``build/flow/6_final.odb``
+     - final routed database
+   * - ``VIEWS_GDS``
+     - ``build/flow/6_final.gds``
+     - layout of that database
+   * - ``VIEWS_SDC``
+     - ``constraints/str_func.sdc``
+     - constraint files, read in order
+   * - ``VIEWS_DIR``
+     - ``build/flow/views``
+     - folder of the views
+
+For the ECO revision, give its database and layout, and put a file that sets
+``::sample_input_delay`` and ``::symbol_output_delay`` to the ECO budgets
+ahead of ``constraints/str_func.sdc`` in ``VIEWS_SDC``.
+
+On the routed database of run R4, with 4 threads, ``flow/views.tcl`` took
+12 s and the slow, typical and fast sessions took 85 s, 102 s and 104 s, or
+5 minutes for ``make views``. There the three SPEF files take about 76 MB
+each and the layout 88 MB.

@@ -867,6 +867,18 @@ macro clock pin, are an insertion delay of at most 3.0 ns and a spread of at
 most 0.6 ns, with both clocks in one skew group. Each macro's read registers
 may be clocked at most 0.3 ns earlier than the macro's clock pin.
 
+The ``clk`` tree is built in three parts. A trunk of ``sg13g2_buf_16`` cells
+starts at a root beside the clock pin and ends in twelve taps, each at the
+centre of a group of registers and clock gates in one band between the SRAM
+strips (the channels, the corridor, the south edge and the east column), so
+that no trunk node stands on a strip. A tap drives the clock gates of its
+group and one buffer for its ungated registers. The tree builder then buffers
+each tap's register net and each gated net, with at most 8 sinks a leaf
+because the kit's fanout limit binds clock nets too. ``axi_clk`` gets its own
+tree from its pin. The branches are balanced by buffers at their heads and
+leaves, on clock arrivals from global routes, since only Metal5 crosses a
+strip and placement estimates miss the detours through the gaps.
+
 Size
 ----
 

@@ -82,10 +82,67 @@ foreach name [dict keys $held] {
 }
 puts "route_repair: [dict size $held] reset nets held"
 
-# Repair slew, capacitance, setup and hold on the extracted wires
+# Return the latest rising clock arrival at a pin, in ns
+proc arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
+}
+
+# Group the clock sinks by the buffer that drives them, with each sink's slow-corner arrival
+proc clock_leaves {} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]] {
+        set time [arrival $pin]
+        if {$time eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict lappend leaves [$driver getInst] $time
+    }
+    return $leaves
+}
+
+# Raise the early clock leaves on the routed wires
+# The tree is balanced on global routes, which read a sink's arrival about 0.1 ns off the routed wires. So
+# each leaf whose earliest sink comes more than 0.45 ns before the latest one gets delay buffers at its
+# input, about 0.15 ns each at the slow corner, as long as its own latest sink stays below the latest.
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
+set leaves [clock_leaves]
+set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+set earliest [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]]
+puts [format "route_repair: clock arrivals %.3f to %.3f ns" $earliest $latest]
+set floor [expr {$latest - 0.45}]
+
+# Keep the symbol output registers' leaves below the mean arrival, which their port budget needs
+set all_times [concat {*}[dict values $leaves]]
+set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set symbol_leaves {}
+foreach inst [get_fanin -to [get_ports sym_*] -flat -startpoints_only -only_cells] {
+    set clock_pin [sta::sta_to_db_pin [get_pins -of_objects $inst -filter "name == CLK"]]
+    lappend symbol_leaves [[[$clock_pin getNet] getFirstOutput] getInst]
+}
+
+set clock_delays 0
+dict for {leaf times} $leaves {
+    if {[string match *lgcp* [[$leaf getMaster] getName]] || [$leaf findITerm A] eq "NULL"} continue
+    set ceiling [expr {$leaf in $symbol_leaves ? $mean - 0.05 : $latest}]
+    set count [expr {int(ceil(($floor - [tcl::mathfunc::min {*}$times]) / 0.15))}]
+    set count [expr {min($count, int(floor(($ceiling - [tcl::mathfunc::max {*}$times]) / 0.15)))}]
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    for {set i 0} {$i < $count} {incr i} {
+        set name clock_trim_$::env(REPAIR_OUTPUT)_[incr clock_delays]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$input getName /]] -buffer_name $name -net_name ${name}_net -location $location
+        [$input getNet] setSigType CLOCK
+    }
+}
+puts "route_repair: $clock_delays delay buffers on early clock leaves"
+
+# Repair slew, capacitance, setup and hold on the extracted wires
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70

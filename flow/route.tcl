@@ -28,6 +28,27 @@ if {$worst < -0.3} {
 }
 puts [format "route: worst setup slack %.3f ns before routing" $worst]
 
+# Remove buffers that drive nothing
+# The tree stage moves symbol registers and far sinks onto other leaves, which can leave a clock buffer
+# without loads, and the router stops on its output pin, which no guide visits (DRT-0222).
+set block [ord::get_db_block]
+set removed 0
+for {set found 1} {$found} {} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "route: $removed buffers without loads removed"
+
 # Route in detail
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1

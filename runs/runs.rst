@@ -119,6 +119,17 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      - :doc:`route_4`
+   * - R5
+     - ecbc06d [#r5]_
+     - GDS; whole sign-off on the final database
+     - +0.160
+     - 0.0
+     - -0.031
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_5`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -136,3 +147,9 @@ flow's own figures otherwise.
    routed wires. The final database after that stage reads -2.582 ns in the
    flow's own report (TNS -1,603.6 ns), because the repair sized new nets from
    wire-load models.
+
+.. [#r5] From the placement of run R4, with the flow of ecbc06d in every later
+   stage. make was started again twice: at detailed routing after DRT-0222,
+   which e2f7636 fixed, and at the second repair round after ecbc06d renamed
+   the extraction targets. Hold is the shift mode's at the fast corner, on one
+   scan input path; functional hold passed.

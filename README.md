@@ -8,33 +8,36 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Routed layout, run R4](runs/images/route_4.png)
+![Routed layout, run R5](runs/images/route_5.png)
 
 The design is **not signed off**. The RTL is frozen and the outline is fixed
 at 3,311.52 x 1,655.64 um of core (3,321.12 x 1,670.76 um die, 5,548,794
-um2). The last whole sign-off run was made on the routed database of run R4
-(flow of commit 55d1517), before its repair stage on the routed wires; its
-misses are listed in `signoff/pending`, and its figures are recorded in
-`runs/signoff.csv`, which `signoff run --record` wrote. The figures below
-come from the runs named in each row, and the run records in `runs/` give
-the details.
+um2). The last whole sign-off run was made on the final database of run R5
+(flow of commit ecbc06d). Setup, recovery and functional hold passed at every
+corner there, and four small misses remain, listed in `signoff/pending`. Its
+figures are recorded in `runs/signoff.csv`, which `signoff run --record`
+wrote. The figures below come from the runs named in each row, and the run
+records in `runs/` give the details.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Search pass at the slowest step | at most 28,000 cycles | 27,344 | sign-off bench, R4 (55d1517) |
-| Window-to-output latency | at most 8 cycles | 8 (track2 and track_below2), 7 (track4) | latency check, synthesized netlist (c9e80e8) and R4 routed netlist (55d1517) |
-| Error-to-NCO latency | at most 7 cycles | 4 | latency check, synthesized netlist (c9e80e8) and R4 routed netlist (55d1517) |
-| Line and branch coverage | at least 90% | 98.8% and 97.7% | sign-off, R4 (55d1517) |
-| Mutants caught | all of the sign-off's bars | 90% of all, 95% of control | sign-off, R4 (55d1517) |
+| Search pass at the slowest step | at most 28,000 cycles | 27,344 | sign-off bench, R5 (ecbc06d) |
+| Window-to-output latency | at most 8 cycles | 8 (track2 and track_below2), 7 (track4) | latency check, synthesized netlist (c9e80e8) and R5 final netlist (ecbc06d) |
+| Error-to-NCO latency | at most 7 cycles | 4 | latency check, synthesized netlist (c9e80e8) and R5 final netlist (ecbc06d) |
+| Line and branch coverage | at least 90% | 98.8% and 97.7% | sign-off, R5 (ecbc06d) |
+| Mutants caught | all of the sign-off's bars | 90% of all, 95% of control | sign-off, R5 (ecbc06d) |
 | Cells | about 32,000 | 59,320 logic cells | synthesis (6e02260) |
-| Setup slack, slow corner | at least 0 | -1.039 ns, 23 endpoints | sign-off, R4 routed, before repair (55d1517) |
-| Hold slack, fast corner | at least 0 | -0.113 ns, 81 endpoints | sign-off, R4 routed, before repair (55d1517) |
-| Sample input hold, fast corner | at least 0 | +0.119 ns | sample hold check, R4 routed (55d1517) |
-| Clock insertion delay | at most 3.0 ns | 3.507 ns (2.704 ns at the tree stage) | clock check, R4 routed (55d1517) |
-| Clock spread | at most 0.6 ns | 1.077 ns (0.401 ns at the tree stage) | clock check, R4 routed (55d1517) |
-| Utilization | 54 +/- 2% | 54.3% | floorplan check, R4 routed (55d1517) |
-| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the chip grid's crossings | sign-off, R4 routed (55d1517) |
-| DRC and LVS | clean | no DRC marker (the kit's main rules), LVS 11 of 11 items | sign-off, R4 routed (55d1517) |
+| Setup slack, slow corner | at least 0 | +0.160 ns | sign-off, R5 (ecbc06d) |
+| Hold slack, functional mode | at least 0 | passed at every corner | sign-off, R5 (ecbc06d) |
+| Hold slack, shift mode | at least 0 | -0.031 ns on 1 endpoint, fast corner | sign-off, R5 (ecbc06d) |
+| Slew and capacitance | the kit's limits | 9 slew and 6 capacitance pins over, worst 2.600 ns and 376 fF | sign-off, R5 (ecbc06d) |
+| Sample input hold, fast corner | at least 0 | +0.205 ns | sample hold check, R5 (ecbc06d) |
+| Clock insertion delay | at most 3.0 ns | 2.902 ns | clock check, R5 (ecbc06d) |
+| Clock spread | at most 0.6 ns | 0.465 ns | clock check, R5 (ecbc06d) |
+| Utilization | 54 +/- 2% | 54.2% | floorplan check, R5 (ecbc06d) |
+| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the chip grid's crossings | sign-off, R5 (ecbc06d) |
+| Power, workload | | 72.0 mW | sign-off, R5 (ecbc06d) |
+| DRC and LVS | clean | no DRC marker (the kit's main rules), LVS 11 of 11 items | sign-off, R5 (ecbc06d) |
 
 ## Status
 
@@ -42,25 +45,24 @@ Closed: the specification, interface description and integration notes, the
 design review table, the bit-exact reference model and its cases, the full
 RTL at six lanes (frozen), the self-checking testbench, coverage and mutants
 in CI, the constraints for both modes, the fixed outline with the ECO area
-blocked, and the flow from synthesis to the GDS with a repair stage on the
-routed wires. The project's own checks (floorplan, clock tree, scan shift,
-four-state reset, netlist latencies, sample hold) run in `make signoff`, each
-with a planted fault that it catches.
+blocked, the flow from synthesis to the GDS with a hand-built clock trunk and
+two repair rounds on the routed wires, and `make views` for the hand-off
+views (LEF, Liberty for each corner, SPEF, SDC, netlists, pin order and GDS,
+see `doc/handoff.rst`). On run R5 the clock tree met its insertion and spread
+targets and setup, recovery and functional hold met sign-off. The project's
+own checks (floorplan, clock tree, scan shift, four-state reset, netlist
+latencies, sample hold) run in `make signoff`, each with a planted fault that
+it catches.
 
 Open, with their figures in `signoff/pending`:
 
-- Timing on the routed wires. Setup and hold miss on long nets that run the
-  length of the core (the register file to the sweep sequencer, the core
-  reset to the score unit, the AXI write data to the register file). The
-  repair stage on the extracted wires sizes its new nets from wire-load
-  models, so after rerouting run R4's final database reads -2.582 ns in the
-  flow's own report. That stage must estimate new nets from their global
-  routes, and the final database has not had a whole sign-off run.
-- Slew and capacitance on the same long nets and on some SRAM read registers.
-- The clock tree. Its routed insertion delay and spread are well above the
-  estimates that the tree stage balances against, so the tree must be
-  balanced against routed clock wires.
-- The ECO revision and the hand-off views (LEF, Liberty, SPEF and SDC).
+- Shift-mode hold on one scan input path (-0.031 ns at the fast corner). The
+  repair rounds on the routed wires time functional mode only.
+- Slew on the scan enable tree and capacitance on one core reset tree buffer.
+  Both trees are built of `sg13g2_buf_1` cells at placement, and the repair
+  rounds do not size them.
+- The ECO revision: its scripts, sign-off configuration and check are being
+  written and have not run on a base database.
 
 ## Building and testing
 
@@ -78,7 +80,8 @@ copy, and `signoff run --early` on the placed database. It takes about 19
 minutes.
 
 `make signoff` builds every stage from a clean checkout to the GDS (about
-three hours on 8 threads, most of it routing, in run R4) and then runs the
+four hours on 8 threads in run R5, most of it detailed routing and the
+antenna and repair rounds) and then runs the
 whole sign-off and the project's own checks on the final database, each with
 its planted fault:
 
@@ -92,8 +95,8 @@ its planted fault:
 | `check-sample-hold` | hold of the sample inputs at the fast corner |
 
 Single stages are `make synth`, `floorplan`, `pdn`, `global_place`, `scan`,
-`place`, `cts`, `repair`, `global_route`, `route`, `route_repair`, `final`
-and `gds`. A stage runs again when the content of its inputs changes. `make
+`place`, `cts`, `repair`, `global_route`, `route`, `route_repair` (both
+rounds), `final` and `gds`, and `make views` writes the hand-off views. A stage runs again when the content of its inputs changes. `make
 cases` regenerates the testbench cases from the reference model, and `make
 power-sources` the supply feed points of the IR-drop analysis.
 

@@ -61,8 +61,9 @@ Open, with their figures in `signoff/pending`:
 - Slew on the scan enable tree and capacitance on one core reset tree buffer.
   Both trees are built of `sg13g2_buf_1` cells at placement, and the repair
   rounds do not size them.
-- The ECO revision: its scripts, sign-off configuration and check are being
-  written and have not run on a base database.
+- The ECO revision (its script on the base database, its sign-off
+  configuration and the check of its share of added or moved cells) is not
+  yet in the repository.
 
 ## Building and testing
 

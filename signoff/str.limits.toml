@@ -75,3 +75,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 28000
+
+# outline fixed at RTL freeze from 54% utilization: 3,321.12 x 1,670.76 um die
+[[goal]]
+figure = "die_area_um2"
+max = 5549000

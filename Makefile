@@ -105,7 +105,7 @@ $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 $(FLOW)/6_2_route_fast.spef: $(FLOW)/6_2_route.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract,EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/guard.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 	$(call run,route_repair,REPAIR_INPUT=6_2_route REPAIR_OUTPUT=6_3_repair $(OPENROAD) flow/route_repair.tcl)
@@ -113,7 +113,7 @@ $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 $(FLOW)/6_3_repair_fast.spef: $(FLOW)/6_3_repair.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract_2,EXTRACT_STAGE=6_3_repair $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/guard.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 	$(call run,route_repair_2,REPAIR_INPUT=6_3_repair REPAIR_OUTPUT=6_4_repair $(OPENROAD) flow/route_repair.tcl)

@@ -10,9 +10,9 @@ each channel.
 
 The block is built flat in IHP SG13G2. The core clock ``clk`` runs at
 120 MHz (8.333 ns), and the register interface runs on ``axi_clk`` at 60 MHz,
-which the chip divides from ``clk``. Thirteen SRAM macros and about 32,000
-standard cells are placed in one level, ``str``, whose top module is
-``str_top``.
+which the chip divides from ``clk``. Thirteen SRAM macros and about 59,000
+logic cells (at ``LANES`` = 6, from trial synthesis) are placed in one level,
+``str``, whose top module is ``str_top``.
 
 The ports and registers are given in the interface description. This page
 gives the function, the arithmetic, the clocking and the floorplan. Every
@@ -854,6 +854,13 @@ Timing budgets
      - at least 1.3 ns of delay on the port side at the fast corner, about
        3.1 ns at the slow corner, inside the 5.7 ns of set-up room at 4.2 ns
        input delay
+   * - scan ports, shift hold
+     - minimum delays of 0 against the mean clock arrival, while the first
+       flop of a chain may sit on a late leaf (an SRAM read register, about
+       0.45 ns after the earliest) and the repair rounds still move leaves
+     - 0.30 ns of hold slack at the fast corner before routing, on the path
+       of each ``scan_in`` to its first flop and each last flop to its
+       ``scan_out``
    * - replay pass
      - 27,305 interpolants at step 0.45 plus fill, set-up and unload
      - at most 28,000 cycles
@@ -879,16 +886,31 @@ tree from its pin. The branches are balanced by buffers at their heads and
 leaves, on clock arrivals from global routes, since only Metal5 crosses a
 strip and placement estimates miss the detours through the gaps.
 
+The scan enable (6,541 ``SCE`` pins) and the core reset (5,589 ``RESET_B``
+pins) each reach every part of the die, and they are built as trees at
+placement rather than left to design-rule repair. Their sinks are split by
+halving across the wider side into groups of at most 8, the fanout limit, and
+each higher level joins at most 8 nodes of the level below. A node's buffer is
+placed at the sink nearest the middle of all the sinks below it, and buffers
+grow by level: ``sg13g2_buf_2`` at the leaves, then ``buf_4``, ``buf_8`` and
+``buf_16``. The trunk runs from the port's input buffer (``scan_en``) or the
+reset bypass gate (``rst_n``) to the top node near the middle of the die, with
+repeaters that design-rule repair adds on the long upper nets. The repair
+rounds on the routed wires see both trees, with ``scan_en`` released from its
+case analysis and each reset buffer sized to keep its routed load under 70% of
+its capacitance limit.
+
 Size
 ----
 
-The plan is about 32,000 cells, of which the search lanes are the largest
-part, with ``LANES`` between 6 and 10 to be set after trial synthesis. Trial
-synthesis with 8 lanes gave 64,921 logic cells (buffers and ties aside),
-because the kit's cells are small two- and three-input gates. A lane is about
-4,000 cells, the score unit 8,400 and the tracking path 11,300. ``LANES`` is
-therefore set to 6, the count nearest the plan, and the design is neither cut
-nor padded to reach it. A sweep of 512 hypotheses then takes 86 passes.
+The planned size is about 59,000 logic cells at ``LANES`` = 6 (59,320 in
+synthesis, buffers and ties aside). The first estimate was about 32,000 cells,
+with ``LANES`` between 6 and 10 to be set after trial synthesis. Trial
+synthesis with 8 lanes gave 64,921 logic cells, because the kit's cells are
+small two- and three-input gates. A lane is about 4,000 cells, the score unit
+8,400 and the tracking path 11,300. ``LANES`` is therefore set to 6, the
+count nearest the estimate, and the design is neither cut nor padded to reach
+it. A sweep of 512 hypotheses then takes 86 passes.
 
 RTL freeze
 ----------

@@ -123,6 +123,8 @@ module str_tb;
     // Sample sources
     logic       block_valid = 1'b0;
     logic       block_gaps = 1'b0;
+    int         pause_after = -1;
+    int         pause_cycles = 0;
     logic [7:0] block_i = '0;
     logic [7:0] block_q = '0;
     logic       track_active;
@@ -320,7 +322,7 @@ module str_tb;
 
             // Put junk on the sample inputs while smp_valid is low
             if (block_gaps && index < count - 1) begin
-                for (int idle = 0; idle < gap_length(index); idle++) begin
+                for (int idle = 0; idle < gap_length(index) + (index == pause_after ? pause_cycles : 0); idle++) begin
                     @(negedge clk);
                     junk = block_sample(SOURCE_NOISE, MAX_SAMPLES + 8 * index + idle);
                     block_valid = 1'b0;
@@ -1548,6 +1550,12 @@ module str_tb;
         drive_block(SOURCE_NOISE, 400);
         idle_cycles(BLOCK_GAP);
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
+
+        // Discard one block while it waits for the last sample of its difference power
+        drive_block(SOURCE_NOISE, 1023);
+        idle_cycles(BLOCK_GAP);
+        write_register(ADDRESS_CTRL, CTRL_IRQ);
+        write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
         drive_block(SOURCE_FULL_SCALE, 500);
         write_register(ADDRESS_CTRL, CTRL_IRQ);
         drive_block(SOURCE_NOISE, 400);
@@ -1557,7 +1565,10 @@ module str_tb;
 
         phase("false_line: capture with idle cycles inside and sweep");
         write_register(ADDRESS_CTRL, CTRL_CAPTURE | CTRL_IRQ);
+        pause_after = 1022;
+        pause_cycles = BLOCK_GAP;
         capture_case_block(case_main, SOURCE_MAIN);
+        pause_after = -1;
         run_case_sweep(case_main, "false_line");
         check_true_rate(case_main, FALSE_LINE_SAMPLES_PER_SYMBOL, "false_line");
     endtask

@@ -1,0 +1,241 @@
+Cassiabark-STR verification
+===========================
+
+The testbench ``str_tb`` drives ``str_top`` at its ports alone, as the
+interface description defines them, and checks the results against the
+reference model and the register description. Search results come from the case
+files that the model writes, or from the testbench's own copy of the search
+arithmetic where a test makes up its blocks. Tracking outputs come cycle by
+cycle from the model's tracking cases. Each run selects one test with
+``+test=NAME``, prints its phases as it goes and ends with ``BENCH PASS``, or
+stops at the first ``BENCH FAIL`` with the reason.
+
+The sign-off runs the testbench in its bench, coverage and mutants checks. To
+run it while you work, use::
+
+    signoff run signoff/str.toml --only bench,mutants
+
+Regenerate the case files with ``make cases`` whenever the model changes.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/str_tb.sv``
+     - clocks, resets, sample sources, register checks and the tests
+   * - ``tb/str_tb_axi.sv``
+     - AXI4-Lite master and protocol monitor
+   * - ``tb/str_tb_track.sv``
+     - player of the tracking cases and symbol checker
+   * - ``tb/str_tb_reference.sv``
+     - search reference (interpolants, sums, correction, rounding)
+
+Some checks hold in every run and stop it at once:
+
+- The AXI outputs change only at rising ``axi_clk`` edges, a response holds
+  until it is taken, and ``bresp``, ``rresp`` and ``rdata`` are 0 while their
+  valid is low.
+- The ready outputs are low over the window that the core reset sequence
+  fixes after each ``rst_n`` pulse.
+- Every ``sym_*`` output is 0 after each core reset.
+- A watchdog ends any run that passes 500,000 ``clk`` cycles.
+
+A search test compares the whole score table, ``BEST``, ``BEST_SCORE``,
+``RUNNER_UP``, ``RUNNER_UP_SCORE`` and ``BEST_STEP`` with the case, and checks
+the case against the testbench's search reference first, so a drift between
+the two copies of the arithmetic shows at once. A tracking test compares
+``sym_valid``, ``sym_strobe``, ``sym_lock``, ``sym_i`` and ``sym_q`` in every
+cycle, valid or not, and checks each latency to be 7 or 8 cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - one full block at step 0.45 with the live stream tracking, the pass
+       limit (``PASS_CYCLES``, printed as figure ``pass_cycles``), the preset
+       of ``TRACK_STEP``
+   * - ``track2``, ``track4``, ``track_below2``
+     - tracking at 2, 3.9 and 1.9 samples a symbol, second interpolants, lock,
+       outputs after ``TRACK_EN`` is cleared and held while samples flow
+   * - ``r1``
+     - a start before any block, a second start while one waits, parameter
+       writes while a start waits, 26 starts around the swap of a new block
+       with exactly one change from the old block to the new one
+   * - ``r2``
+     - a count that ``LANES`` does not divide, entries above the count kept
+       from an earlier sweep, a discarded partial block, a count of 1
+   * - ``r3``
+     - ``KEEP_BLOCK``, a coarse sweep while a second block arrives, the fine
+       sweep of the whole kept block, the swap once the block is released
+   * - ``r5``
+     - score table reads on an idle table and during every unload of a
+       four-pass sweep
+   * - ``r6``
+     - ``rst_n`` with writes and reads in flight at each offset and
+       ``axi_clk`` phase, a sweep aborted by reset, ``axi_rst_n`` alone while
+       tracking runs
+   * - ``r7``
+     - refused starts, the last step at each limit, ``STOP`` of a waiting and
+       of a running sweep, ``START`` and ``STOP`` in one write
+   * - ``false_line``
+     - samples with capture off, discarded blocks (one of them waiting at its
+       1,024th sample), a block with a pause before its 1,024th sample, the
+       corrected false line at step 0.75
+   * - ``regs``
+     - reset values, every RW field byte by byte, writes to read-only and
+       unused addresses, write orderings, block lengths, bank states,
+       ``DROPPED``, W1C bits and ``irq``, the score table, ``TRACK_NOW``, the
+       reset pins in ``test_mode``
+
+Cases
+-----
+
+``model/generate_cases.py`` writes these into ``tests/cases``, listed with
+their purpose in ``cases.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Block
+     - Sweep
+   * - ``workload``
+     - 12,288 samples of QPSK at 2.2 samples a symbol
+     - one pass at step 0.45
+   * - ``r2_count``
+     - 1,024 samples at 3.1 samples a symbol
+     - ``COUNT`` of 2 ``LANES`` + 3, an idle lane in the last pass
+   * - ``r2_one``
+     - 1,024 samples at 2.9 samples a symbol
+     - ``COUNT`` of 1 at ``SCORE_SHIFT`` 0, no runner-up
+   * - ``r3_coarse``, ``r3_fine``
+     - 12,288 samples at 2.37 samples a symbol
+     - coarse at ``REPLAY_LENGTH`` 1 over 0.54 to 0.66, fine at 12 around the
+       coarse best
+   * - ``r5``
+     - 1,024 samples of 16APSK at 2.6 samples a symbol
+     - 4 ``LANES`` hypotheses with a negative increment
+   * - ``false_line``
+     - 2,048 samples at 2 samples a symbol, roll-off 0.15
+     - steps 0.46875 to 0.78125, best at 0.5 only after the correction
+   * - ``track2``
+     - 2 samples a symbol, valid every cycle
+     - preset below 1
+   * - ``track4``
+     - 3.9 samples a symbol of 16APSK with idle cycles
+     -
+   * - ``track_below2``
+     - 1.9 samples a symbol with idle cycles
+     - windows with two interpolants
+
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic, and passes at 26 and 14 caught. A proof replaces a mutant that
+changes no output, and a rule sets aside one that shows only in scan mode or
+at a RAM's idle pins. Whether that analysis finishes within its time limit
+varies with the load of the machine, so mutant 10 below is set aside in some
+runs and stays a survivor in others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - whole sign-off on run R5 (ecbc06d)
+     - 27 of 30
+     - 19 of 20
+     - 0, 3, 23, 103
+   * - bench and mutants, testbench of e57bf03
+     - 26 of 30
+     - 19 of 20
+     - 0, 3, 10, 23, 103
+   * - bench and mutants, with the pauses of ``false_line``
+     - 27 of 30
+     - 19 of 20
+     - 0, 3, 23, 103
+
+Mutants that no port can show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No input sequence, resets and register accesses included, makes the mutants
+below differ from the design at an output or in a register read. In
+functional mode ``scan_en`` and ``test_mode`` are 0. In test mode
+``rst_n`` reaches the registers directly, and the RTL has no scan chain that
+could load a state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 0
+     - ``u_sweep.pass_start`` loses its reset
+     - A core reset holds the sweep at ``IDLE``, so the pulse falls at the
+       first ``clk`` edge of the reset, and a core reset always spans at least
+       two edges. In test mode a ``rst_n`` pulse between two edges can leave
+       the pulse high for one cycle after the reset. The lanes' clocks are then
+       off, and the replay loads its reset values (pass length 0) except for
+       the credit counters, which no sample uses before the next pass start
+       loads them again.
+   * - 3
+     - test enable of lane 1's clock gate stuck at 1
+     - Lane 1's clock then also runs while the lane is inactive. An inactive
+       lane takes no samples, and the replay's credits, the sweep's test for
+       the end of the pass and the unload all ignore it. The next pass start
+       reloads every lane register that a pass reads. ``scan_en`` at 1 opens
+       every gate, which makes the two alike. Only power changes.
+   * - 10
+     - ``track_en`` removed from the tracking path's clock enable
+     - ``TRACK_EN`` rises only with a restart, which opens the gate and loads
+       the drain counter to 15, and the counter is loaded again at every edge
+       while ``TRACK_EN`` is 1. The enable is therefore already 1 whenever
+       ``TRACK_EN`` is. Only a scan load could set ``TRACK_EN`` with the
+       counter at 0.
+   * - 23
+     - ``loss_valid`` inverted in the score unit's clock enable
+     - The gate then also opens while the unit is idle, and other terms of the
+       enable keep it open in every cycle of ``loss_valid``. The extra edges
+       reload the local copies of D and the shift, which every unload loads
+       again before use, the scan's entry and distance stages, which a scan
+       fills before its first read reaches them, and the table's read
+       register, whose macro holds its output while disabled. Only power
+       changes.
+   * - 103
+     - ``accept`` stuck at 1 in the condition of ``term_last`` in the capture
+       packer
+     - D is then also stored, with the sum so far, in each cycle in which a
+       block waits at its 1,024th sample. It goes to the capture bank, whose D
+       no sweep reads, and that sample stores the full sum three cycles
+       after it reaches the packer. A discarded block leaves its part sum in
+       an empty bank, which the next block overwrites before the bank can
+       fill.
+       ``false_line`` drives both cases and still passes with the mutant,
+       although the discarded block's D (22,786 against 1,182) would move its
+       best step to 0.75.
+
+Known limits
+------------
+
+- ``r2_one`` saturates at ``SCORE_SHIFT`` 0, so its sweep does not see D or
+  most errors in the sums. ``r2_count``, ``r3``, ``r5`` and ``false_line``
+  cover them.
+- The testbench holds ``scan_en`` at 0 and uses ``test_mode`` only in the
+  ``regs`` run. Scan shift is checked on the final netlist by
+  ``check-scan``.
+- The testbench already has the twelve runs that the sign-off allows, so a new
+  case must be added as a phase of an existing run.

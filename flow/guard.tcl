@@ -1,8 +1,8 @@
 # Cassiabark-STR routing guard of the repair rounds
 
-# Count the signal nets that need routing: two or more pins and no wire
-# A round routes whenever this is above zero. Counting nets whose pins changed missed a round that only
-# resizes, since resizing a cell on a routed database deletes its nets' wires too.
+# Count the signal nets that need routing, with two or more pins and no wire
+# A round routes whenever this is above zero, whatever removed the wires. Counting only the wires that the
+# round removed itself could skip routing after a round that only resizes.
 proc unrouted_nets {block} {
     set count 0
     foreach net [$block getNets] {

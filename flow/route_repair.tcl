@@ -1,14 +1,15 @@
 # Cassiabark-STR repair on the routed wires
 
 source flow/platform.tcl
+source flow/guard.tcl
 set build_dir build/flow
 set_thread_count 8
 
 # Read the routed design of this round, both corners and constraints as built
 # Each round repairs one database on its own extracted wires and writes the next.
-set input $build_dir/$::env(REPAIR_INPUT)
+set stem $build_dir/$::env(REPAIR_INPUT)
 set output $build_dir/$::env(REPAIR_OUTPUT)
-read_db $input.odb
+read_db $stem.odb
 define_corners slow fast
 foreach corner {slow fast} {
     read_liberty -corner $corner $cell_lib($corner)
@@ -32,12 +33,15 @@ proc report_slack {stage} {
 
 # Read the extracted wires
 # Nets that cross an SRAM strip detour far beyond their estimates, so repair before routing misses them.
-foreach corner {slow fast} {
-    if {![file exists ${input}_$corner.spef]} {
-        error "route_repair: ${input}_$corner.spef is missing"
+proc read_wires {} {
+    foreach corner {slow fast} {
+        if {![file exists ${::stem}_$corner.spef]} {
+            error "route_repair: ${::stem}_$corner.spef is missing"
+        }
+        read_spef -corner $corner ${::stem}_$corner.spef
     }
-    read_spef -corner $corner ${input}_$corner.spef
 }
+read_wires
 report_slack "extracted"
 
 # Record each net's pins and each cell's master and place
@@ -142,11 +146,107 @@ dict for {leaf times} $leaves {
 }
 puts "route_repair: $clock_delays delay buffers on early clock leaves"
 
-# Repair slew, capacitance, setup and hold on the extracted wires
+# Repair slew and capacitance on the extracted wires, the test inputs' trees included
+# Case analysis holds scan_en and test_mode constant, and repair passes over constant nets. The 20% margin
+# leaves room for the antenna diodes that routing adds after this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+puts "route_repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left at the limits"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Size the reset trees' buffers to their routed loads
+# A buffer whose routed load exceeds 70% of its capacitance limit steps up to the next drive strength. The
+# core reset tree had a sg13g2_buf_1 at 376 fF against its 300 fF limit on the routed wires (run R5).
+set drive_limits {sg13g2_buf_1 0.3e-12 sg13g2_buf_2 0.6e-12 sg13g2_buf_4 1.2e-12 sg13g2_buf_8 2.4e-12 sg13g2_buf_16 4.8e-12}
+set resized_resets 0
+foreach name [dict keys $held] {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $drive_limits $master]} continue
+    set load [[get_nets $name] capacitance [sta::cmd_scene] max]
+    set size $master
+    foreach {candidate limit} $drive_limits {
+        if {[dict get $drive_limits $candidate] >= [dict get $drive_limits $master] && 0.7 * $limit >= $load} {
+            set size $candidate
+            break
+        }
+    }
+    if {$size ne $master} {
+        puts [format "route_repair: %s drives %.0f fF of reset tree, %s to %s" [$inst getName] [expr {$load * 1e15}] $master $size]
+        replace_cell [get_cells [$inst getName]] $size
+        incr resized_resets
+    }
+}
+puts "route_repair: $resized_resets reset tree buffers resized"
+
+# Buffer every other driver whose routed load still exceeds 80% of its capacitance limit
+# repair_design builds its buffering from its own wire estimates, which sit far below the extracted load of
+# a net that detours around an SRAM strip: on run R5's third repair round it left u_capture.write_data[14]
+# at 308 fF and u_sweep.cell_2642 at 306 fF against 300 fF. A sg13g2_buf_4 at the driver then drives the
+# routed net, and the driver only the buffer. A buffer driver steps up in size instead.
+set cell_limits {}
+set handle [open $cell_lib(slow)]
+set cell ""
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && ![dict exists $cell_limits $cell] && [regexp {max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+        dict set cell_limits $cell [expr {$limit * 1e-12}]
+    }
+}
+close $handle
+set buffered_drivers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cell_limits $master]} continue
+    set load [[get_nets [$net getName]] capacitance [sta::cmd_scene] max]
+    if {$load <= 0.8 * [dict get $cell_limits $master]} continue
+    if {[dict exists $drive_limits $master]} {
+        foreach {candidate limit} $drive_limits {
+            if {$limit > [dict get $drive_limits $master] && 0.7 * $limit >= $load} {
+                puts [format "route_repair: %s drives %.0f fF, %s to %s" [$inst getName] [expr {$load * 1e15}] $master $candidate]
+                replace_cell [get_cells [$inst getName]] $candidate
+                break
+            }
+        }
+    } else {
+        lassign [$inst getLocation] x y
+        set name cap_buffer_$::env(REPAIR_OUTPUT)_[incr buffered_drivers]
+        puts [format "route_repair: %s drives %.0f fF, buffered by %s" [$inst getName] [expr {$load * 1e15}] $name]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets [$net getName]]] -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+puts "route_repair: $buffered_drivers drivers buffered for their routed loads"
+puts "route_repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left at the limits"
+report_check_types -max_slew -max_capacitance -violators
+
+# Repair setup and hold in functional mode
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
-report_slack "repaired"
+report_slack "functional mode repaired"
+
+# Repair hold in shift mode too
+# Functional mode's case analysis hides the chains and the tester's port budgets. OpenSTA holds one mode at a
+# time, so the constraints are cleared and replaced, and the extracted wires read again. The reference pins
+# of the cleared input delays go with them.
+proc change_mode {sdc} {
+    sta::clear_sta
+    set ::clock_arrival::referenced {}
+    read_sdc $sdc
+    read_wires
+}
+change_mode constraints/str_shift.sdc
+report_slack "shift mode"
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+report_slack "shift mode repaired"
+change_mode constraints/str_func.sdc
+report_slack "both modes repaired, functional mode"
 foreach name [dict keys $held] {
     [$block findNet $name] setDoNotTouch 0
 }
@@ -191,8 +291,10 @@ foreach inst [$block getInsts] {
 puts "route_repair: $added cells added, $rerouted nets to route again"
 
 # Route the changed nets, and repair antennas on them
+set unrouted [unrouted_nets $block]
+puts "route_repair: $unrouted nets without wires"
 global_route -end_incremental
-if {$rerouted > 0} {
+if {$unrouted > 0} {
     detailed_route -output_drc $build_dir/reports/$::env(REPAIR_OUTPUT)_drc.rpt -verbose 1
     for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         puts "route_repair: antenna repair, round $round"

@@ -10,7 +10,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views FORCE
+	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views \
+	check-repair-guard-fails check-final-eco check-final-eco-fails eco views-eco signoff-base signoff-eco check-eco-share check-eco-share-fails FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -204,13 +205,24 @@ power-sources: $(FLOW)/3_pdn.odb
 check-final: $(FLOW)/6_final.odb
 	FLOORPLAN_DB=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Rebuild every stage to the GDS, then run the sign-off and the project's own checks on it
+# Show that the repair rounds' guard finds nets to route after a round that only resizes
+check-repair-guard-fails: $(FLOW)/6_final.odb
+	! GUARD_DB=$(FLOW)/6_final.odb $(OPENROAD) tests/cases/resize_only.tcl | tee $(FLOW)/tests/resize_only.log
+	grep -q "resize_only: FAIL the guard finds" $(FLOW)/tests/resize_only.log
+
+# Rebuild both revisions to the GDS, then run the sign-off and the project's own checks on each
 # Every check runs whatever the others give, and the target fails if any of them failed.
-signoff: $(FLOW)/6_final.gds
+signoff: $(FLOW)/6_final.gds $(ECO_DIR)/6_final.gds
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(FLOW)/6_final.gds
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
 	signoff run signoff/str.toml --out build/signoff/str -j 8 || status=1; \
-	for check in check-final check-clock check-scan check-reset check-sample-hold check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails check-sample-hold-fails; do \
+	for check in check-final check-clock check-scan check-reset check-sample-hold check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails check-sample-hold-fails check-repair-guard-fails; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	RESET_NETLIST=$(FLOW)/6_final.v $(MAKE) check-reset || { echo "signoff: check-reset on the final netlist failed"; status=1; }; \
@@ -218,6 +230,73 @@ signoff: $(FLOW)/6_final.gds
 		LATENCY_NETLIST=$$netlist $(MAKE) check-latency || { echo "signoff: check-latency on $$netlist failed"; status=1; }; \
 	done; \
 	$(MAKE) check-latency-fails || { echo "signoff: check-latency-fails failed"; status=1; }; \
+	exit $$status
+
+# I/O ECO revision, a scripted change on the base's final database
+ECO_DIR := $(FLOW)/eco
+ECO_SCRIPTS := flow/platform.tcl flow/routing.tcl $(CONSTRAINTS) constraints/str_eco.sdc
+ECO_ENV = ECO_BASE=$(FLOW)/6_final ECO_DIR=$(ECO_DIR)
+
+eco: $(ECO_DIR)/6_final.gds
+
+# Move the symbol pins and their port buffers, and route the moved nets
+$(ECO_DIR)/pins.sha: $(FLOW)/6_final.odb $(FLOW)/6_final_fast.spef flow/eco.tcl $(ECO_SCRIPTS) FORCE
+	$(stamp)
+$(ECO_DIR)/6_1_pins.odb: $(ECO_DIR)/pins.sha
+	$(call run,eco_pins,$(ECO_ENV) $(OPENROAD) flow/eco.tcl)
+
+# Extract the moved nets' wires in a session of their own
+$(ECO_DIR)/6_1_pins_fast.spef: $(ECO_DIR)/6_1_pins.odb flow/extract.tcl flow/routing.tcl
+	$(call run,eco_extract,EXTRACT_STAGE=eco/6_1_pins $(OPENROAD) flow/extract.tcl)
+
+# Repair the sample and symbol paths on the routed wires
+$(ECO_DIR)/repair.sha: $(ECO_DIR)/6_1_pins.odb $(ECO_DIR)/6_1_pins_fast.spef flow/eco_repair.tcl $(ECO_SCRIPTS) FORCE
+	$(stamp)
+$(ECO_DIR)/6_2_repair.odb: $(ECO_DIR)/repair.sha
+	$(call run,eco_repair,$(ECO_ENV) $(OPENROAD) flow/eco_repair.tcl)
+
+$(ECO_DIR)/final.sha: $(ECO_DIR)/6_2_repair.odb flow/eco_final.tcl $(ECO_SCRIPTS) FORCE
+	$(stamp)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/final.sha
+	$(call run,eco_final,$(ECO_ENV) $(OPENROAD) flow/eco_final.tcl)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream.py
+	$(call run,eco_gds,klayout -b -r flow/stream.py -rd design=str_top -rd def_file=$(ECO_DIR)/6_final.def \
+		-rd gds_file=$@ -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')")
+
+# Write the ECO revision's views
+views-eco: $(ECO_DIR)/6_final.gds
+	$(MAKE) views VIEWS_DB=$(ECO_DIR)/6_final.odb VIEWS_GDS=$(ECO_DIR)/6_final.gds VIEWS_SDC=constraints/str_eco.sdc VIEWS_DIR=$(ECO_DIR)/views
+
+# Hold the cells that the ECO added or moved under 4% of the base's
+check-eco-share: $(FLOW)/6_final.odb $(ECO_DIR)/6_final.odb
+	BASE_DB=$(FLOW)/6_final.odb ECO_DB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/eco_share.tcl
+
+# Show that the share check fails on a copy of the ECO database with 5% of its cells moved
+check-eco-share-fails: $(FLOW)/6_final.odb $(ECO_DIR)/6_final.odb
+	ECO_DB=$(ECO_DIR)/6_final.odb MOVED_DB=$(FLOW)/tests/eco_moved.odb $(OPENROAD) tests/cases/move_cells.tcl
+	! BASE_DB=$(FLOW)/6_final.odb ECO_DB=$(FLOW)/tests/eco_moved.odb $(OPENROAD) scripts/eco_share.tcl
+
+# Hold the ECO's routed design to the floorplan targets, with the symbol pins in the north third
+check-final-eco: $(ECO_DIR)/6_final.odb
+	FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that the ECO's floorplan check fails on the base, whose symbol pins are in the middle third
+check-final-eco-fails: $(FLOW)/6_final.odb
+	! FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Sign off the ECO revision, then run the project's own checks on its netlist and database
+signoff-eco: $(ECO_DIR)/6_final.gds
+	@status=0; \
+	signoff run signoff/str_eco.toml --out build/signoff/str_eco -j 8 || status=1; \
+	CLOCK_DB=$(ECO_DIR)/6_final.odb $(MAKE) check-clock || { echo "signoff-eco: check-clock failed"; status=1; }; \
+	SCAN_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-scan || { echo "signoff-eco: check-scan failed"; status=1; }; \
+	RESET_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-reset || { echo "signoff-eco: check-reset failed"; status=1; }; \
+	HOLD_DB=$(ECO_DIR)/6_final.odb $(MAKE) check-sample-hold || { echo "signoff-eco: check-sample-hold failed"; status=1; }; \
+	LATENCY_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-latency || { echo "signoff-eco: check-latency failed"; status=1; }; \
+	for check in check-final-eco check-final-eco-fails check-eco-share check-eco-share-fails; do \
+		$(MAKE) $$check || { echo "signoff-eco: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Draw a layout; the GUI needs a display, so it runs under a virtual one
@@ -235,6 +314,7 @@ ci: ci-function check-reset check-reset-fails ci-flow ci-flow-fails place check-
 
 ci-function:
 	signoff run signoff/str.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
+	signoff run signoff/str_eco.toml --only lock,design --out build/ci/eco -j 6
 
 ci-early: $(FLOW)/4_place.odb
 	signoff run signoff/str.toml --early $(FLOW)/4_place.odb --out build/ci/early -j 4

@@ -246,11 +246,17 @@ proc pin_place {bterm} {
 }
 
 # Check pin sides
+# The ECO revision (FLOORPLAN_REVISION=eco) moves the symbol bus to the north third of the east edge.
 set third_height [expr {$core_height / 3.0}]
 set third_width [expr {$core_width / 3.0}]
+set symbol_third 1
+if {[info exists ::env(FLOORPLAN_REVISION)] && $::env(FLOORPLAN_REVISION) eq "eco"} {
+    set symbol_third 2
+}
+puts "check_floorplan: symbol pins wanted in third [expr {$symbol_third + 1}] of 3 of the east edge, from the south"
 set interfaces [list \
     samples {smp_*} west $third_height [expr {2 * $third_height}] \
-    symbols {sym_*} east $third_height [expr {2 * $third_height}] \
+    symbols {sym_*} east [expr {$symbol_third * $third_height}] [expr {($symbol_third + 1) * $third_height}] \
     clocks {clk axi_clk rst_n axi_rst_n} south $third_width [expr {2 * $third_width}] \
     test {scan_en test_mode scan_in* scan_out*} south $third_width [expr {2 * $third_width}] \
     registers {s_axi_* irq} south [expr {$core_width / 2.0}] $core_width]

@@ -32,7 +32,7 @@ if {[auto_execok verilator] eq ""} {
 if {![info exists ::env(PDK_ROOT)]} {
     fail "PDK_ROOT is not set"
 }
-set work build/latency_check/[file rootname [file tail $netlist]]
+set work build/latency_check/[string map {/ _} [file rootname $netlist]]
 file delete -force $work
 file mkdir $work
 puts "latency_check: simulating $netlist in $work"

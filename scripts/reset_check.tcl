@@ -16,7 +16,7 @@ set rtl {}
 set sdf {}
 if {[info exists ::env(RESET_NETLIST)]} {
     set netlist $::env(RESET_NETLIST)
-    set work build/reset_check/run/[file rootname [file tail $netlist]]
+    set work build/reset_check/run/[string map {/ _} [file rootname $netlist]]
     puts "reset_check: simulating the netlist $netlist"
     if {![file exists $netlist]} {
         fail "no netlist $netlist"

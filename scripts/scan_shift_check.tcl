@@ -4,7 +4,7 @@ set netlist build/flow/6_final.v
 if {[info exists ::env(SCAN_NETLIST)]} {
     set netlist $::env(SCAN_NETLIST)
 }
-set work build/flow/scan_shift/[file rootname [file tail $netlist]]
+set work build/flow/scan_shift/[string map {/ _} [file rootname $netlist]]
 file delete -force $work
 file mkdir $work
 puts "scan_shift_check: simulating $netlist in $work"

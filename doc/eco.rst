@@ -1,0 +1,272 @@
+Cassiabark-STR I/O ECO revision
+===============================
+
+The ECO revision of ``str_top``, named ``str_eco``, follows the chip's
+floorplan revision that moves the equalizer north. It moves the symbol bus
+from the middle third of the east edge to its north third and meets the
+tighter sample and symbol budgets that come with the new floorplan. The
+function, both fixed latencies, the clock tree, the SRAMs and every other pin
+are those of the base revision, and the cells that the ECO adds or moves stay
+under 4% of the base's cells.
+
+The ECO is built by script on the base revision's final database. The RTL and
+the base flow are unchanged, so ``make`` rebuilds the base database first. No
+RTL or testbench change is needed, so the ECO carries no patch.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ``sym_*`` pins
+     - east edge, Metal3, 2.52 um pitch, centred at y = 835.38 um
+     - east edge, Metal3, 2.52 um pitch, centred at y = 1,387.26 um
+   * - ``sym_*`` port buffers
+     - at the pins
+     - beside the cells that drive them, sized for the route to the pins
+   * - ``smp_*`` input delay, maximum
+     - 3.3 ns
+     - 4.2 ns
+   * - ``sym_*`` output delay, maximum
+     - 3.3 ns
+     - 4.0 ns
+
+Both budgets count from the block's clock pin, and the minimum delays stay
+at 0. The new pin row is centred on the north third of the core height
+(y = 7.56 + 5/6 x 1,655.64 um in die coordinates), in the same order and on
+the same Metal3 tracks as the base row. ``constraints/str_eco.sdc`` sets the
+two budgets and then reads the functional constraints. The shift mode keeps
+``constraints/str_shift.sdc``.
+
+Building the ECO
+----------------
+
+``make eco`` builds ``build/flow/eco/6_final.gds`` from
+``build/flow/6_final.odb`` and the base's slow and fast SPEF files, in the
+stages below. Each stage saves its database in ``build/flow/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Output
+   * - pin move
+     - ``flow/eco.tcl``
+     - ``6_1_pins.odb``
+   * - extraction
+     - ``flow/extract.tcl``
+     - ``6_1_pins_slow.spef``, ``_typical``, ``_fast``
+   * - repair
+     - ``flow/eco_repair.tcl``
+     - ``6_2_repair.odb``
+   * - final
+     - ``flow/eco_final.tcl``
+     - ``6_final.odb``, ``.def``, ``.v`` and the SPEF of each corner
+   * - layout
+     - ``flow/stream.py``
+     - ``6_final.gds``
+
+The pin move shifts the ``sym_*`` pin row whole to the north third and moves
+each symbol port buffer beside the register or buffer that drives it. The
+buffer then drives the long route to the moved pin, and the driver, often a
+small register, drives only the buffer. Every other cell is locked while the
+moved buffers are legalized, the wires of the nets that changed are removed,
+and the router routes those nets again in an incremental global and detailed
+route with antenna repair. The ECO area north of the tracking path keeps the
+base's placement blockage and is used only for wires.
+
+The repair stage reads the extracted wires at the slow and fast corners with
+the ECO budgets. It times only the paths from the ``smp_*`` pins and to the
+``sym_*`` pins while it repairs, and repairs setup at the slow corner with a
+margin of 0.30 ns and hold at the fast corner with a margin of 0.05 ns. The
+setup margin covers the coupling of the nets that are routed again, which took
+0.15 ns from a symbol output that repair had left at +0.115 ns. The
+clock buffers are held with ``dont_touch`` and every sequential cell is barred
+from sizing, so that the clock tree, the registers and the clock gates stay as
+built. Repair sizes cells and may split loads, but does not rebuffer, because
+OpenROAD's rebuffering on global routes stopped with RSZ-0074 on this design.
+Only new and resized cells are legalized, and their nets are routed again.
+
+The final stage writes the database, DEF, netlist and the SPEF of each corner,
+and reports the pin span and the timing on the extracted wires.
+
+``ECO_BASE`` (the stem of the base database and its SPEF files) and
+``ECO_DIR`` (the output folder) point the stages at another database, for
+example an earlier run. The defaults are ``build/flow/6_final`` and
+``build/flow/eco``.
+
+Checking the ECO
+----------------
+
+``make signoff-eco`` runs ``signoff run signoff/str_eco.toml`` and the
+project's checks on the ECO's database and netlist: the clock tree, the
+scan shift, the four-state reset simulation, the sample hold at the fast
+corner, both latencies, the floorplan check with the symbol pins in the north
+third (``FLOORPLAN_REVISION=eco``) and the ECO's cell share. Each check runs
+whatever the others give, and the target fails if any of them failed.
+``make signoff`` runs it after the base revision's sign-off.
+
+``signoff/str_eco.toml`` is the base configuration with the ECO's files and
+constraints. It includes ``signoff/str_eco.limits.toml`` ahead of the locked
+``signoff/str.limits.toml``. Both files give the ``smp_*`` and ``sym_*`` ports
+an input or output budget, and the sign-off takes each setting from the first
+entry that matches the port, so the ECO's budgets bind and the clock pin as
+the reference edge comes from the locked entries. Note that
+``signoff validate`` accepts both files in either order, and accepts an ECO
+budget looser than the base's. Only a timing run shows which entry binds: with
+the ECO file first, the base constraints fail the ``sdc`` check ("max at least
+4.2" and "max at least 4"), and with the locked file first they pass. The ECO
+file sets no reference edge, because ``signoff lock`` fails an unlocked file
+that sets ``against`` for ports that have locked budgets.
+
+The ``[frozen]`` table compares the ECO's final layout with the base's final
+database. It keeps the clock tree with its clock gates, the logic (sizes and
+buffers aside), the place of every cell, the SRAMs included, the pins, the pin
+order and the outline. The ``sym_*`` pins and the 23 symbol port buffers
+(``output16105`` to ``output16127``, named by the base's port buffering) are
+the listed exceptions. ``files.synth`` stays the base's synthesized netlist,
+since the function does not change.
+
+``scripts/eco_share.tcl`` compares the ECO database with the base database.
+Cells are matched by instance name and compared by master, orientation and
+location, and antenna diodes count as cells. Fillers are renamed whenever the
+rows are filled again, so they are matched by master and place alone. The
+check fails when the cells added or moved reach 4% of the base's cells, or
+4% of all its instances with the fillers placed anew counted. A resized or
+removed cell counts as moved, and the check prints the count of each kind. ``make check-eco-share-fails`` shows
+that it fails on a copy of the ECO database with every twentieth cell moved
+one site.
+
+``make views-eco`` writes the hand-off views of the ECO revision into
+``build/flow/eco/views``, from ``constraints/str_eco.sdc`` alone, which reads
+the functional constraints itself.
+
+Results
+-------
+
+The ECO has been run on a copy of the final database of run R4, with 6
+threads, and not yet on a later base. Run R4 misses setup and slew targets,
+which the ECO leaves as they were, so the figures below judge what
+the ECO changes. Slack is at the slow corner for setup and at the fast corner
+for hold, on extracted wires with the ECO budgets.
+
+.. list-table:: Port slack (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Base pins
+     - Pins moved, before repair
+     - ECO final
+   * - ``sym_*`` setup
+     - -0.130
+     - -0.326
+     - +0.153
+   * - ``smp_*`` setup
+     - +1.821
+     - +1.821
+     - +1.821
+   * - ``smp_*`` hold
+     - +0.177
+     - +0.177
+     - +0.177
+   * - ``sym_*`` hold
+     - +1.401
+     - +1.421
+     - +1.417
+
+The worst setup slack of the whole design (-3.470 ns) and its worst hold slack
+(+0.010 ns) are those of run R4 before and after the ECO. The base pins already
+miss the 4.0 ns symbol budget by 0.130 ns on ``sym_lock``, whose register
+stands 400 um south of the old pins and is clocked 2.86 ns after the clock
+pin. Repair sized 29 buffers and added none. Of them, 21 are port buffers
+(``sg13g2_buf_2`` to ``_4``, ``_8`` or ``_16``) and 8 are buffers ahead of
+them (``sg13g2_buf_1`` to ``_2``, ``_4`` or ``_8``). With the port buffers
+moved to the new pins instead of beside their drivers, the symbol outputs read
+-0.898 ns after the pin move, because the small output registers then drive
+the whole route.
+
+.. list-table:: Changes against the base
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - pins moved
+     - 23, by 551.88 um north, from y = 1,359.54 to 1,414.98 um
+   * - cells added
+     - 0, antenna diodes included
+   * - cells moved
+     - 29 (23 port buffers, and 6 resized buffers legalized)
+   * - cells resized
+     - 29
+   * - cells removed
+     - 0
+   * - share of cells added or moved
+     - 0.038% of 76,083 cells
+   * - with fillers
+     - 0.177% of 251,771 instances, with 417 fillers placed anew
+   * - routing violations
+     - 0 after each stage, and no antenna violation
+
+The sign-off's ``frozen`` check passed with 0 changes to the clock tree, the
+logic, the pins other than ``sym_*``, the pin order and the outline, and
+counted 29 cells resized, 29 moved and 72 nets routed again.
+
+.. list-table:: Run times of ``make eco``
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - pin move, with detailed routing
+     - 887 s
+   * - extraction
+     - 35 s
+   * - repair, with detailed routing
+     - 1,019 s
+   * - final
+     - 126 s
+   * - layout
+     - 20 s
+   * - whole target
+     - 2,090 s
+
+The share check takes 9 s.
+
+The sign-off's timing group, run with ``--only timing`` on the same database,
+gave the figures below for the ECO's ports. Its ``sdc``, ``clocks``,
+``constrained``, ``exceptions``, ``corners`` and ``parasitics`` checks passed.
+``slack`` and ``electrical`` failed on the misses of run R4 (recovery from the
+core reset at -3.47 ns, five register interface and sweep paths at up to
+-0.455 ns, and slew and capacitance on cells that the ECO did not touch), with
+none of them on an ECO path or cell.
+
+.. list-table:: Sign-off timing of the ECO's ports (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Slow corner
+     - Fast corner
+   * - ``sym_*`` setup
+     - +0.153
+     - +2.294
+   * - ``sym_*`` hold
+     - +3.248
+     - +1.477
+   * - ``smp_*`` setup
+     - +1.821
+     - +3.106
+   * - ``smp_*`` hold
+     - +0.553
+     - +0.156
+
+The project's clock check read the same tree on the ECO database as on the
+base (6,554 sinks, insertion 2.452 to 3.628 ns, spread 1.176 ns, every symbol
+output register at or before the mean), and fails on both for run R4's tree.
+The sample hold check passed with +0.177 ns at the fast corner.
+
+The sign-off's equivalence, gate-level simulation, DRC and LVS checks and the
+project's scan, reset and latency simulations have not been run on the ECO.

@@ -34,14 +34,20 @@ Views
    * - parasitics
      - ``str_top_CORNER.spef``
      - ``extract_parasitics`` on the routed database
-   * - constraints
+   * - constraints, functional mode
      - ``str_top_CORNER.sdc``
      - ``write_sdc`` after the functional constraints are read
+   * - constraints, scan shift
+     - ``str_top_CORNER_shift.sdc``
+     - ``write_sdc`` after the shift constraints are read
    * - pin order
      - ``str_top_pins.csv``
      - query of the block terminals in the database
+   * - scan order
+     - ``str_top_scan.csv``
+     - each chain traced from its ``scan_in`` through the ``SCD`` pins
 
-``flow/views.tcl`` writes the layout, abstract, netlists and pin order.
+``flow/views.tcl`` writes the layout, abstract, netlists, pin order and scan order.
 ``flow/views_corner.tcl`` writes the timing model, parasitics and constraints
 of one corner, and ``make views`` runs it once for each corner, each in an
 OpenROAD session of its own. With several corners loaded in one session the

@@ -97,6 +97,41 @@ foreach row $rows {
 }
 puts "views: wrote [llength $rows] pins to $views_dir/str_top_pins.csv ($counts)"
 
+# Trace each scan chain from its scan input, through any buffers and delay cells on the way
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+set next {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm SCD]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        dict set next [scan_source $input] [$inst getName]
+    }
+}
+set handle [open $views_dir/str_top_scan.csv w]
+puts $handle "chain,position,flop"
+set chains {}
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    if {![regexp {^scan_in\[(\d+)\]$} $bterm -> chain]} continue
+    set position 0
+    set flop $bterm
+    while {[dict exists $next $flop]} {
+        set flop [dict get $next $flop]
+        puts $handle "$chain,[incr position],[string map {\\ {}} $flop]"
+    }
+    lappend chains $position
+}
+close $handle
+puts "views: wrote the scan order to $views_dir/str_top_scan.csv, [join $chains {, }] flops by chain"
+
 # Copy the layout
 if {![file exists $gds]} {
     puts "views: FAIL no layout $gds"

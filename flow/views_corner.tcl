@@ -86,3 +86,12 @@ foreach call $driver_calls {
 report_symbol_arrival "with the drivers of the constraints"
 write_sdc -no_timestamp $stem.sdc
 puts "views_corner: wrote $stem.sdc"
+
+# Write the shift mode's constraints too
+# OpenSTA holds one mode at a time, so the functional constraints are cleared first, with the reference pins
+# of their input delays.
+sta::clear_sta
+set ::clock_arrival::referenced {}
+read_sdc constraints/str_shift.sdc
+write_sdc -no_timestamp ${stem}_shift.sdc
+puts "views_corner: wrote ${stem}_shift.sdc"

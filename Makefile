@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
 .PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
-	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views \
+	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views route_fix \
 	check-repair-guard-fails check-final-eco check-final-eco-fails eco views-eco signoff-base signoff-eco check-eco-share check-eco-share-fails FORCE
 
 synth: $(FLOW)/1_synth.v
@@ -24,6 +24,7 @@ repair: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_2_route.odb
 route_repair: $(FLOW)/6_4_repair.odb
+route_fix: $(FLOW)/6_5_fix.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -119,7 +120,16 @@ $(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef 
 $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 	$(call run,route_repair_2,REPAIR_INPUT=6_3_repair REPAIR_OUTPUT=6_4_repair $(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW)/final.sha: $(FLOW)/6_4_repair.odb flow/final.tcl flow/platform.tcl flow/routing.tcl FORCE
+# Fix the last design-rule violations on the routed wires of the last round, by sizing alone where it can
+$(FLOW)/6_4_repair_fast.spef: $(FLOW)/6_4_repair.odb flow/extract.tcl flow/routing.tcl
+	$(call run,extract_3,EXTRACT_STAGE=6_4_repair $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/route_fix.sha: $(FLOW)/6_4_repair.odb $(FLOW)/6_4_repair_fast.spef flow/route_fix.tcl flow/guard.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/6_5_fix.odb: $(FLOW)/route_fix.sha
+	$(call run,route_fix,$(OPENROAD) flow/route_fix.tcl)
+
+$(FLOW)/final.sha: $(FLOW)/6_5_fix.odb flow/final.tcl flow/platform.tcl flow/routing.tcl FORCE
 	$(stamp)
 $(FLOW)/6_final.odb: $(FLOW)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)
@@ -221,7 +231,7 @@ signoff: $(FLOW)/6_final.gds $(ECO_DIR)/6_final.gds
 signoff-base: $(FLOW)/6_final.gds
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
-	signoff run signoff/str.toml --out build/signoff/str -j 8 || status=1; \
+	signoff run signoff/str.toml --record --out build/signoff/str -j 8 || status=1; \
 	for check in check-final check-clock check-scan check-reset check-sample-hold check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails check-sample-hold-fails check-repair-guard-fails; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -288,7 +298,7 @@ check-final-eco-fails: $(FLOW)/6_final.odb
 # Sign off the ECO revision, then run the project's own checks on its netlist and database
 signoff-eco: $(ECO_DIR)/6_final.gds
 	@status=0; \
-	signoff run signoff/str_eco.toml --out build/signoff/str_eco -j 8 || status=1; \
+	signoff run signoff/str_eco.toml --record --out build/signoff/str_eco -j 8 || status=1; \
 	CLOCK_DB=$(ECO_DIR)/6_final.odb $(MAKE) check-clock || { echo "signoff-eco: check-clock failed"; status=1; }; \
 	SCAN_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-scan || { echo "signoff-eco: check-scan failed"; status=1; }; \
 	RESET_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-reset || { echo "signoff-eco: check-reset failed"; status=1; }; \

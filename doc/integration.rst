@@ -50,6 +50,54 @@ Outline and pins
 Place the front end west of the block and the equalizer east of it. The
 sample and symbol budgets below assume that both are adjacent.
 
+Every pin is a single shape on the die edge. The rows below give the pin
+centres along the edge (y for the west and east edges, x for the south edge,
+die coordinates), and the pin order view (``str_top_pins.csv``) gives every
+pin in order with its layer and centre.
+
+.. list-table:: Pin rows
+   :header-rows: 1
+
+   * - Ports
+     - Edge and layer
+     - Pins
+     - Centres (um)
+     - Pitch (um)
+   * - ``smp_*``
+     - west, Metal3
+     - 17
+     - 815.22 to 855.54
+     - 2.52
+   * - ``sym_*``, base revision
+     - east, Metal3
+     - 23
+     - 807.66 to 863.10
+     - 2.52
+   * - ``sym_*``, ECO revision
+     - east, Metal3
+     - 23
+     - 1,359.54 to 1,414.98
+     - 2.52
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - south, Metal2
+     - 18
+     - 1,580.16 to 1,629.12
+     - 2.88
+   * - ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``
+     - south, Metal2
+     - 4
+     - 1,646.40 to 1,675.20
+     - 9.60
+   * - ``irq``, ``s_axi_*``
+     - south, Metal2
+     - 107
+     - 2,645.28 to 2,950.56
+     - 2.88
+
+The ``sym_*`` pins keep their order (``sym_i[0]`` to ``sym_i[9]``,
+``sym_lock``, ``sym_q[0]`` to ``sym_q[9]``, ``sym_strobe``, ``sym_valid``,
+from south to north) in both revisions. Every other pin is the same in both.
+
 Supply
 ------
 

@@ -7,7 +7,7 @@ set_thread_count 8
 file mkdir $build_dir/reports
 
 # Read the repaired design, slow corner and constraints
-read_db $build_dir/6_4_repair.odb
+read_db $build_dir/6_5_fix.odb
 read_liberty $cell_lib(slow)
 foreach master $sram_masters {
     read_liberty [sram_view $master lib slow]

@@ -1,0 +1,153 @@
+# Cassiabark-STR last design-rule fixes on the routed wires
+
+source flow/platform.tcl
+source flow/guard.tcl
+set build_dir build/flow
+set_thread_count 8
+file mkdir $build_dir/reports
+
+# Read the last repair round's database, both corners and its extracted wires
+set stem $build_dir/6_4_repair
+read_db $stem.odb
+define_corners slow fast
+foreach corner {slow fast} {
+    read_liberty -corner $corner $cell_lib($corner)
+    foreach master $sram_masters {
+        read_liberty -corner $corner [sram_view $master lib $corner]
+    }
+}
+set ::clock_tree_built 1
+read_sdc constraints/str_func.sdc
+source $platform_dir/setRC.tcl
+use_lef_via_resistance
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+    if {![file exists ${stem}_$corner.spef]} {
+        error "route_fix: ${stem}_$corner.spef is missing"
+    }
+    read_spef -corner $corner ${stem}_$corner.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc report_slack {stage} {
+    puts [format "route_fix: %s, setup %.3f ns (TNS %.3f), hold %.3f ns" $stage \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_slack "extracted"
+
+# Record each net's pins and each cell's master and place
+set net_pins {}
+foreach net [$block getNets] {
+    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
+}
+proc cell_place {inst} {
+    return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+}
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [cell_place $inst]
+}
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+global_route -start_incremental
+
+# Read each cell's capacitance limit from the slow Liberty view
+set cell_limits {}
+set handle [open $cell_lib(slow)]
+set cell ""
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && ![dict exists $cell_limits $cell] && [regexp {max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+        dict set cell_limits $cell [expr {$limit * 1e-12}]
+    }
+}
+close $handle
+
+# Size up or buffer every driver whose extracted load exceeds 80% of its capacitance limit
+# The repair rounds size the buffers that they insert from wire-load models, since a new net has no
+# extracted wire yet, and the last round's new buffers are routed only after it. In run R6 the last round
+# put a sg13g2_buf_1 (fanout17461) on a 1.35 mm net that then read 305 fF against its 300 fF limit.
+set drive_limits {sg13g2_buf_1 0.3e-12 sg13g2_buf_2 0.6e-12 sg13g2_buf_4 1.2e-12 sg13g2_buf_8 2.4e-12 sg13g2_buf_16 4.8e-12}
+set resized 0
+set buffered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cell_limits $master]} continue
+    set load [[get_nets [$net getName]] capacitance [sta::cmd_scene] max]
+    if {$load <= 0.8 * [dict get $cell_limits $master]} continue
+    if {[dict exists $drive_limits $master]} {
+        foreach {candidate limit} $drive_limits {
+            if {$limit > [dict get $drive_limits $master] && 0.7 * $limit >= $load} {
+                puts [format "route_fix: %s drives %.0f fF, %s to %s" [$inst getName] [expr {$load * 1e15}] $master $candidate]
+                replace_cell [get_cells [$inst getName]] $candidate
+                incr resized
+                break
+            }
+        }
+    } else {
+        lassign [$inst getLocation] x y
+        set name load_buffer_[incr buffered]
+        puts [format "route_fix: %s drives %.0f fF, buffered by %s" [$inst getName] [expr {$load * 1e15}] $name]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets [$net getName]]] -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+puts "route_fix: $resized buffers sized up, $buffered drivers buffered"
+report_slack "fixed"
+
+# Legalize only new and resized cells, so that routed neighbours keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Remove the wires of every net whose pins changed, moved or were resized
+foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]}]
+    foreach iterm [$net getITerms] {
+        set inst [[$iterm getInst] getName]
+        if {![dict exists $places $inst] || [dict get $places $inst] ne [cell_place [$iterm getInst]]} {
+            set changed 1
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Route the changed nets, and repair antennas on them
+set unrouted [unrouted_nets $block]
+puts "route_fix: $unrouted nets without wires"
+global_route -end_incremental
+if {$unrouted > 0} {
+    detailed_route -output_drc $build_dir/reports/6_5_fix_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        puts "route_fix: antenna repair, round $round"
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        global_connect
+        detailed_route -output_drc $build_dir/reports/6_5_fix_drc.rpt -verbose 1
+    }
+}
+
+# Fill the rows again, without decap
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
+write_db $build_dir/6_5_fix.odb

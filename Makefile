@@ -5,6 +5,8 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 FLOW := build/flow
+# The ECO revision's folder, set here because the signoff target's prerequisites name it
+ECO_DIR := $(FLOW)/eco
 OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
@@ -243,7 +245,6 @@ signoff-base: $(FLOW)/6_final.gds
 	exit $$status
 
 # I/O ECO revision, a scripted change on the base's final database
-ECO_DIR := $(FLOW)/eco
 ECO_SCRIPTS := flow/platform.tcl flow/routing.tcl $(CONSTRAINTS) constraints/str_eco.sdc
 ECO_ENV = ECO_BASE=$(FLOW)/6_final ECO_DIR=$(ECO_DIR)
 

@@ -127,9 +127,13 @@ that sets ``against`` for ports that have locked budgets.
 The ``[frozen]`` table compares the ECO's final layout with the base's final
 database. It keeps the clock tree with its clock gates, the logic (sizes and
 buffers aside), the place of every cell, the SRAMs included, the pins, the pin
-order and the outline. The ``sym_*`` pins and the 23 symbol port buffers
-(``output16105`` to ``output16127``, named by the base's port buffering) are
-the listed exceptions. ``files.synth`` stays the base's synthesized netlist,
+order and the outline. The ``sym_*`` pins, the 23 symbol port buffers
+(``output16105`` to ``output16127``, named by the base's port buffering) and
+``place8335`` are the listed exceptions. ``place8335`` is the buffer ahead of
+the ``sym_q[5]`` port buffer, which the repair sizes up from
+``sg13g2_buf_1`` to ``sg13g2_buf_2``, so that legalization moves it one site
+(0.48 um). The sign-off's frozen check failed on that one move in run R7
+until it was listed. ``files.synth`` stays the base's synthesized netlist,
 since the function does not change.
 
 ``scripts/eco_share.tcl`` compares the ECO database with the base database.
@@ -149,48 +153,88 @@ the functional constraints itself.
 Results
 -------
 
-The ECO has been run on a copy of the final database of run R4, with 6
-threads, and not yet on a later base. Run R4 misses setup and slew targets,
-which the ECO leaves as they were, so the figures below judge what
-the ECO changes. Slack is at the slow corner for setup and at the fast corner
-for hold, on extracted wires with the ECO budgets.
+The figures below are run R7's: ``make eco`` on the base revision's final
+database of that run, with 6 threads, and the whole ``signoff run
+signoff/str_eco.toml`` on its result. Slack is at the slow corner for setup
+and at the fast corner for hold, on extracted wires at the ECO budgets.
 
-.. list-table:: Port slack (ns)
+.. list-table:: Port slack in the flow's reports (ns)
    :header-rows: 1
 
    * - Paths
-     - Base pins
+     - Base pins, ECO budgets
      - Pins moved, before repair
      - ECO final
    * - ``sym_*`` setup
-     - -0.130
-     - -0.326
-     - +0.153
+     - +0.192
+     - +0.026
+     - +0.318
    * - ``smp_*`` setup
-     - +1.821
-     - +1.821
-     - +1.821
+     - +1.732
+     - +1.732
+     - +1.732
    * - ``smp_*`` hold
-     - +0.177
-     - +0.177
-     - +0.177
+     - +0.111
+     - +0.111
+     - +0.111
    * - ``sym_*`` hold
-     - +1.401
-     - +1.421
-     - +1.417
+     - +1.205
+     - +1.220
+     - +1.220
 
-The worst setup slack of the whole design (-3.470 ns) and its worst hold slack
-(+0.010 ns) are those of run R4 before and after the ECO. The base pins already
-miss the 4.0 ns symbol budget by 0.130 ns on ``sym_lock``, whose register
-stands 400 um south of the old pins and is clocked 2.86 ns after the clock
-pin. Repair sized 29 buffers and added none. Of them, 21 are port buffers
-(``sg13g2_buf_2`` to ``_4``, ``_8`` or ``_16``) and 8 are buffers ahead of
-them (``sg13g2_buf_1`` to ``_2``, ``_4`` or ``_8``). With the port buffers
-moved to the new pins instead of beside their drivers, the symbol outputs read
--0.898 ns after the pin move, because the small output registers then drive
-the whole route.
+The pin move shifted the 23 pins 551.88 um north and moved their 23 port
+buffers beside their drivers, with 0 cells added and 0 resized, and routed
+the 46 changed nets with 0 violations. Repair sized 7 cells, added none, and
+moved 3 (two port buffers and ``place8335``, the buffer ahead of the
+``sym_q[5]`` port buffer, which grew from ``sg13g2_buf_1`` to ``_2`` and
+moved one site), and 13 nets were routed again with 0 violations. The worst
+setup slack of the whole design (+0.088 ns) and its worst hold slack
+(+0.053 ns in the flow's report) are the base's before and after the ECO.
 
-.. list-table:: Changes against the base
+.. list-table:: Sign-off timing of the ECO's ports (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Slow corner
+     - Fast corner
+   * - ``sym_*`` setup
+     - +0.318 (``sym_lock``)
+     - +2.472
+   * - ``sym_*`` hold
+     - +2.962
+     - +1.263
+   * - ``smp_*`` setup
+     - +1.732
+     - +3.132
+   * - ``smp_*`` hold
+     - +0.730
+     - +0.060
+
+The first whole ``signoff run signoff/str_eco.toml`` on run R7's ECO
+database failed only ``frozen``, on the one move of ``place8335``
+(``fail placement: 1 changes: place8335 (was 3129.12 839.16 R0, is 3128.64
+839.16 R0)``). With that cell listed (commit bdea2e4) the same database
+gave::
+
+   SIGNOFF PASS str_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with equivalence to the frozen RTL, slack in both modes at every corner
+(42 of 42 items), electrical, DRC, LVS (11 of 11), IR drop (0.078% on VDD,
+0.065% on VSS), power (71.4 mW) and ``frozen`` (7 of 7 items: 0 changes to
+the clock tree, the logic, the placement, the pins and their order and the
+outline besides the listed exceptions, and no listed name without a change).
+
+The project's checks on the ECO database and netlist passed: the clock check
+read the base's tree (6,554 sinks, insertion 2.421 to 2.897 ns, mean
+2.667 ns, spread 0.475 ns), the scan shift flushed all 8 chains, the
+four-state reset simulation passed, both latencies held (window 8, 7 and 8
+cycles, loop 4 cycles), the sample hold check gave +0.111 ns at the fast
+corner, and the floorplan check found the symbol pins in the north third of
+the east edge and utilization at 54.3%. ``make check-final-eco-fails`` shows
+the same check failing on the base database, whose symbol pins are in the
+middle third.
+
+.. list-table:: Changes against the base, from ``scripts/eco_share.tcl``
    :header-rows: 1
 
    * - Figure
@@ -200,73 +244,36 @@ the whole route.
    * - cells added
      - 0, antenna diodes included
    * - cells moved
-     - 29 (23 port buffers, and 6 resized buffers legalized)
+     - 24 (23 port buffers and ``place8335``)
    * - cells resized
-     - 29
+     - 7, all among the moved ones
    * - cells removed
      - 0
-   * - share of cells added or moved
-     - 0.038% of 76,083 cells
+   * - share counted as moved
+     - 24 cells, 0.032% of the base's 75,410 cells
    * - with fillers
-     - 0.177% of 251,771 instances, with 417 fillers placed anew
+     - 0.168% of 251,296 instances, with 397 fillers placed anew
    * - routing violations
      - 0 after each stage, and no antenna violation
 
-The sign-off's ``frozen`` check passed with 0 changes to the clock tree, the
-logic, the pins other than ``sym_*``, the pin order and the outline, and
-counted 29 cells resized, 29 moved and 72 nets routed again.
+``make check-eco-share-fails`` moved 3,769 of 75,397 cells one site east on a
+copy of the ECO database, and the check then failed with 3,792 cells counted
+as moved, 5.029% against the 4.0% limit.
 
-.. list-table:: Run times of ``make eco``
+.. list-table:: Run times of ``make eco`` in run R7
    :header-rows: 1
 
    * - Stage
      - Time
    * - pin move, with detailed routing
-     - 887 s
+     - 369 s
    * - extraction
-     - 35 s
+     - 19 s
    * - repair, with detailed routing
-     - 1,019 s
+     - 379 s
    * - final
-     - 126 s
+     - 53 s
    * - layout
-     - 20 s
+     - 8 s
    * - whole target
-     - 2,090 s
-
-The share check takes 9 s.
-
-The sign-off's timing group, run with ``--only timing`` on the same database,
-gave the figures below for the ECO's ports. Its ``sdc``, ``clocks``,
-``constrained``, ``exceptions``, ``corners`` and ``parasitics`` checks passed.
-``slack`` and ``electrical`` failed on the misses of run R4 (recovery from the
-core reset at -3.47 ns, five register interface and sweep paths at up to
--0.455 ns, and slew and capacitance on cells that the ECO did not touch), with
-none of them on an ECO path or cell.
-
-.. list-table:: Sign-off timing of the ECO's ports (ns)
-   :header-rows: 1
-
-   * - Paths
-     - Slow corner
-     - Fast corner
-   * - ``sym_*`` setup
-     - +0.153
-     - +2.294
-   * - ``sym_*`` hold
-     - +3.248
-     - +1.477
-   * - ``smp_*`` setup
-     - +1.821
-     - +3.106
-   * - ``smp_*`` hold
-     - +0.553
-     - +0.156
-
-The project's clock check read the same tree on the ECO database as on the
-base (6,554 sinks, insertion 2.452 to 3.628 ns, spread 1.176 ns, every symbol
-output register at or before the mean), and fails on both for run R4's tree.
-The sample hold check passed with +0.177 ns at the fast corner.
-
-The sign-off's equivalence, gate-level simulation, DRC and LVS checks and the
-project's scan, reset and latency simulations have not been run on the ECO.
+     - 828 s

@@ -93,7 +93,7 @@ from Metal1 to TopMetal1 that covers the block. Chip wiring can therefore
 cross the block only on TopMetal2, which the block leaves free. Note that the
 obstructions also cover the pin shapes, as ``write_abstract_lef`` draws them,
 and that they end at the top of the block's own shapes, 6.93 um below the
-north edge of the die on the database of run R4.
+north edge of the die on the databases of run R7 in both revisions.
 
 The script stops with an error when the abstract lacks a drawn pin for a port
 of the database or uses TopMetal2.
@@ -166,9 +166,13 @@ from its south or west end.
 Running a revision
 ------------------
 
-``make views`` writes the base revision. The variables below select another
-revision. Each has the base revision's value as its default, in the Makefile
-and in the scripts.
+``make views`` writes the base revision's views into ``build/flow/views``,
+and ``make views-eco`` the ECO revision's into ``build/flow/eco/views``, from
+``build/flow/eco/6_final.odb`` and ``constraints/str_eco.sdc`` (which sets the
+ECO's sample and symbol budgets and then reads the functional constraints).
+The shift constraints are ``constraints/str_shift.sdc`` in both revisions.
+The variables below select another database. Each has the base revision's
+value as its default, in the Makefile and in the scripts.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +193,38 @@ and in the scripts.
      - ``build/flow/views``
      - folder of the views
 
-For the ECO revision, give its database and layout, and put a file that sets
-``::sample_input_delay`` and ``::symbol_output_delay`` to the ECO budgets
-ahead of ``constraints/str_func.sdc`` in ``VIEWS_SDC``.
+What differs between the revisions
+----------------------------------
 
-On the routed database of run R4, with 4 threads, ``flow/views.tcl`` took
-12 s and the slow, typical and fast sessions took 85 s, 102 s and 104 s, or
-5 minutes for ``make views``. There the three SPEF files take about 76 MB
-each and the layout 88 MB.
+The two folders hold the same files. In the ECO revision the 23 ``sym_*``
+pins stand in the north third of the east edge (see the integration notes for
+their centres), the timing models and SDC carry the ECO's budgets (``smp_*``
+input 4.2 ns, ``sym_*`` output 4.0 ns, functional mode), and the netlist and
+SPEF carry the ECO's moved and resized port buffers. The outline, every other
+pin, the supply straps, the clock tree and the scan chains and their order
+are the base revision's.
+
+On run R7's databases, ``make views`` and ``make views-eco`` took about 3
+minutes each (``flow/views.tcl`` 8 s, the slow, typical and fast sessions
+about 60 s each, with 4 threads). Each abstract has a drawn pin for each of
+the 171 ports and leaves TopMetal2 free. The three SPEF files take about
+75 MB each and the layout 89 MB. The scan order views of the two revisions
+are identical, and their pin order views differ only in the 23 ``sym_*``
+rows. The timing models give these ``clk`` to ``sym_valid`` delays with every
+port undriven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base revision
+     - ECO revision
+   * - slow
+     - 3.361 ns
+     - 3.597 ns
+   * - typical
+     - 2.130 ns
+     - 2.276 ns
+   * - fast
+     - 1.445 ns
+     - 1.532 ns

@@ -110,6 +110,27 @@ straps. The sign-off's IR-drop analysis feeds the block at exactly those
 crossings, and the block's own static drop must stay within 3% on each rail.
 The chip's drop to the crossings comes on top of it.
 
+.. list-table:: Static IR drop of the block, share of its 3% budget
+   :header-rows: 1
+
+   * - Revision
+     - VDD
+     - VSS
+     - Run
+   * - base
+     - 0.078% (0.93 mV), 2.6% of the budget
+     - 0.065% (0.78 mV), 2.2% of the budget
+     - sign-off, run R7
+   * - ECO
+     - 0.078% (0.93 mV), 2.6% of the budget
+     - 0.065% (0.78 mV), 2.2% of the budget
+     - sign-off, run R7 ECO
+
+The drop is the sign-off's static analysis at the workload's power, fed at
+the crossings above (731 VDD and 704 VSS points, which ``make power-sources``
+writes from the power grid). The straps, their pitch and the feed points are the same
+in both revisions.
+
 Clocks and resets
 -----------------
 
@@ -166,3 +187,39 @@ The block has eight scan chains, stitched after placement. Chain 0 holds the
 flip-flops each of the ``clk`` domain. Shift at 25 MHz on both clock pins
 with ``scan_en`` at 1. Hold ``test_mode`` at 1 during test, so that the reset
 pins reach the flip-flops directly, and at 0 in functional mode.
+
+``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k. The scan order
+view (``str_top_scan.csv``) lists every flip-flop of each chain in shift
+order, from the flop behind ``scan_in[k]`` to the one ahead of
+``scan_out[k]``, and the shift-mode SDC of each corner (``str_top_CORNER_shift.sdc``)
+gives the tester's budgets. The chains and their order are the same in both
+revisions, since the ECO moves and sizes only port buffers and buffers ahead
+of them.
+
+What differs in the ECO revision
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ``sym_*`` pins
+     - middle third of the east edge, centres 807.66 to 863.10 um
+     - north third of the east edge, centres 1,359.54 to 1,414.98 um, same
+       order, layer and pitch
+   * - ``smp_*`` input budget
+     - 3.3 ns
+     - 4.2 ns, functional mode
+   * - ``sym_*`` output budget
+     - 3.3 ns
+     - 4.0 ns, functional mode
+   * - symbol port buffers
+     - at the pins
+     - beside the registers that drive them, sized for the route north
+
+The outline, every other pin, the supply straps and feed points, the clock
+pins and tree, the SRAMs, the scan chains, the function and both fixed
+latencies are the same in both revisions. Shift mode keeps the tester's
+10.0 ns budgets in both.

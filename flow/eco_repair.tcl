@@ -130,6 +130,33 @@ foreach corner {slow fast} {
 repair_timing -setup -setup_margin 0.30 -sequence "sizeup,swap,split" -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 report_ports "repaired"
+
+# Keep every cell but the symbol port buffers where the base put it, as the frozen placement of the ECO's
+# sign-off requires. A cell that repair sized up to a wider master would be moved by legalization, so it
+# gets its base master back. On run R7, place8335 (the buffer ahead of the sym_q[5] port buffer) went from
+# sg13g2_buf_1 to sg13g2_buf_2 and moved one site, which failed the frozen placement.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[string match sym_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set port_buffers [[$driver getInst] getName] 1
+        }
+    }
+}
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict exists $port_buffers $name]} continue
+    set base_master [[ord::get_db] findMaster [lindex [dict get $places $name] 0]]
+    if {[[$inst getMaster] getName] ne [$base_master getName] && [[$inst getMaster] getWidth] > [$base_master getWidth]} {
+        puts "eco_repair: $name set back from [[$inst getMaster] getName] to [$base_master getName], which fits its place"
+        $inst swapMaster $base_master
+        incr restored
+    }
+}
+puts "eco_repair: [dict size $port_buffers] symbol port buffers may move, $restored wider cells set back"
+report_ports "repaired, every other cell in its place"
 foreach inst $held {
     $inst setDoNotTouch 0
 }

@@ -17,8 +17,8 @@ gds = "build/flow/eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["sym_*", "output16105", "output16106", "output16107", "output16108", "output16109", "output16110", "output16111", "output16112", "output16113", "output16114", "output16115", "output16116", "output16117", "output16118", "output16119", "output16120", "output16121", "output16122", "output16123", "output16124", "output16125", "output16126", "output16127", "place8335"]
-reason = "the ECO moves the symbol bus from the middle third to the north third of the east edge, and each symbol port's output buffer (output16105 to output16127, named by the base's port buffering) beside the cell that drives it; place8335, the buffer ahead of the sym_q[5] port buffer, is sized up from sg13g2_buf_1 to sg13g2_buf_2 by the ECO's repair and legalized one site (0.48 um) west"
+except = ["sym_*", "output16105", "output16106", "output16107", "output16108", "output16109", "output16110", "output16111", "output16112", "output16113", "output16114", "output16115", "output16116", "output16117", "output16118", "output16119", "output16120", "output16121", "output16122", "output16123", "output16124", "output16125", "output16126", "output16127"]
+reason = "the ECO moves the symbol bus from the middle third to the north third of the east edge, and each symbol port's output buffer (output16105 to output16127, named by the base's port buffering) beside the cell that drives it"
 
 # Take the kit's timing views: the platform's copy of the 512x64 view gives
 # the read-data pins a maximum capacitance a thousand times too small.

@@ -127,13 +127,16 @@ that sets ``against`` for ports that have locked budgets.
 The ``[frozen]`` table compares the ECO's final layout with the base's final
 database. It keeps the clock tree with its clock gates, the logic (sizes and
 buffers aside), the place of every cell, the SRAMs included, the pins, the pin
-order and the outline. The ``sym_*`` pins, the 23 symbol port buffers
-(``output16105`` to ``output16127``, named by the base's port buffering) and
-``place8335`` are the listed exceptions. ``place8335`` is the buffer ahead of
-the ``sym_q[5]`` port buffer, which the repair sizes up from
-``sg13g2_buf_1`` to ``sg13g2_buf_2``, so that legalization moves it one site
-(0.48 um). The sign-off's frozen check failed on that one move in run R7
-until it was listed. ``files.synth`` stays the base's synthesized netlist,
+order and the outline. The ``sym_*`` pins and the 23 symbol port buffers
+(``output16105`` to ``output16127``, named by the base's port buffering) are
+the listed exceptions. The repair keeps every other cell in its place: a cell
+other than a port buffer that it sized up to a wider master gets its base
+master back, since legalization would move it. On run R7 the repair had
+sized ``place8335``, the buffer ahead of the ``sym_q[5]`` port buffer, from
+``sg13g2_buf_1`` to ``sg13g2_buf_2``, legalization moved it one site, and the
+sign-off's frozen check failed on that move. Listing that cell by name did
+not serve, because the repair sizes other cells on another base, and a
+listed name that matches no change fails the check too. ``files.synth`` stays the base's synthesized netlist,
 since the function does not change.
 
 ``scripts/eco_share.tcl`` compares the ECO database with the base database.
@@ -153,10 +156,11 @@ the functional constraints itself.
 Results
 -------
 
-The figures below are run R7's: ``make eco`` on the base revision's final
-database of that run, with 6 threads, and the whole ``signoff run
-signoff/str_eco.toml`` on its result. Slack is at the slow corner for setup
-and at the fast corner for hold, on extracted wires at the ECO budgets.
+The figures below are run R7's: ``make eco`` with the scripts of dd349b9 on
+the base revision's final database of that run, with 6 threads, and the
+whole ``signoff run signoff/str_eco.toml --release`` on its result. Slack is
+at the slow corner for setup and at the fast corner for hold, on extracted
+wires at the ECO budgets.
 
 .. list-table:: Port slack in the flow's reports (ns)
    :header-rows: 1
@@ -168,7 +172,7 @@ and at the fast corner for hold, on extracted wires at the ECO budgets.
    * - ``sym_*`` setup
      - +0.192
      - +0.026
-     - +0.318
+     - +0.211
    * - ``smp_*`` setup
      - +1.732
      - +1.732
@@ -184,12 +188,12 @@ and at the fast corner for hold, on extracted wires at the ECO budgets.
 
 The pin move shifted the 23 pins 551.88 um north and moved their 23 port
 buffers beside their drivers, with 0 cells added and 0 resized, and routed
-the 46 changed nets with 0 violations. Repair sized 7 cells, added none, and
-moved 3 (two port buffers and ``place8335``, the buffer ahead of the
-``sym_q[5]`` port buffer, which grew from ``sg13g2_buf_1`` to ``_2`` and
-moved one site), and 13 nets were routed again with 0 violations. The worst
-setup slack of the whole design (+0.088 ns) and its worst hold slack
-(+0.053 ns in the flow's report) are the base's before and after the ECO.
+the 46 changed nets with 0 violations. Repair reached +0.312 ns on
+``sym_*`` with 7 cells sized, then gave ``place8335`` its base master back
+(+0.173 ns before routing), so that 6 port buffers stay resized and 2 of them
+moved again; 13 nets were routed again with 0 violations. The worst setup
+slack of the whole design (+0.088 ns) and its worst hold slack (+0.053 ns in
+the flow's report) are the base's before and after the ECO.
 
 .. list-table:: Sign-off timing of the ECO's ports (ns)
    :header-rows: 1
@@ -198,8 +202,8 @@ setup slack of the whole design (+0.088 ns) and its worst hold slack
      - Slow corner
      - Fast corner
    * - ``sym_*`` setup
-     - +0.318 (``sym_lock``)
-     - +2.472
+     - +0.211 (``sym_q[5]``)
+     - +2.432
    * - ``sym_*`` hold
      - +2.962
      - +1.263
@@ -210,19 +214,18 @@ setup slack of the whole design (+0.088 ns) and its worst hold slack
      - +0.730
      - +0.060
 
-The first whole ``signoff run signoff/str_eco.toml`` on run R7's ECO
-database failed only ``frozen``, on the one move of ``place8335``
-(``fail placement: 1 changes: place8335 (was 3129.12 839.16 R0, is 3128.64
-839.16 R0)``). With that cell listed (commit bdea2e4) the same database
-gave::
+The release run gave::
 
-   SIGNOFF PASS str_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS str_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-with equivalence to the frozen RTL, slack in both modes at every corner
-(42 of 42 items), electrical, DRC, LVS (11 of 11), IR drop (0.078% on VDD,
-0.065% on VSS), power (71.4 mW) and ``frozen`` (7 of 7 items: 0 changes to
-the clock tree, the logic, the placement, the pins and their order and the
-outline besides the listed exceptions, and no listed name without a change).
+with equivalence to the frozen RTL, slack in both modes at every corner,
+electrical, DRC, LVS (11 of 11), IR drop (0.078% on VDD, 0.065% on VSS),
+power (71.4 mW), the record (16 figures within their bounds of
+``runs/signoff.csv``) and ``frozen`` (7 of 7 items: 0 changes to the clock
+tree, the logic, the placement, the pins and their order and the outline
+besides the listed exceptions, and no listed name without a change). The
+sign-off counted 0 cells added, 0 removed, 6 resized, 23 moved and 63 nets
+routed again.
 
 The project's checks on the ECO database and netlist passed: the clock check
 read the base's tree (6,554 sinks, insertion 2.421 to 2.897 ns, mean
@@ -230,9 +233,8 @@ read the base's tree (6,554 sinks, insertion 2.421 to 2.897 ns, mean
 four-state reset simulation passed, both latencies held (window 8, 7 and 8
 cycles, loop 4 cycles), the sample hold check gave +0.111 ns at the fast
 corner, and the floorplan check found the symbol pins in the north third of
-the east edge and utilization at 54.3%. ``make check-final-eco-fails`` shows
-the same check failing on the base database, whose symbol pins are in the
-middle third.
+the east edge. ``make check-final-eco-fails`` shows the same check failing
+on the base database, whose symbol pins are in the middle third.
 
 .. list-table:: Changes against the base, from ``scripts/eco_share.tcl``
    :header-rows: 1
@@ -244,21 +246,21 @@ middle third.
    * - cells added
      - 0, antenna diodes included
    * - cells moved
-     - 24 (23 port buffers and ``place8335``)
+     - 23, the symbol port buffers
    * - cells resized
-     - 7, all among the moved ones
+     - 6, all among the moved ones
    * - cells removed
      - 0
    * - share counted as moved
-     - 24 cells, 0.032% of the base's 75,410 cells
+     - 23 cells, 0.030% of the base's 75,410 cells
    * - with fillers
-     - 0.168% of 251,296 instances, with 397 fillers placed anew
+     - 0.166% of 251,296 instances, with 395 fillers placed anew
    * - routing violations
      - 0 after each stage, and no antenna violation
 
 ``make check-eco-share-fails`` moved 3,769 of 75,397 cells one site east on a
-copy of the ECO database, and the check then failed with 3,792 cells counted
-as moved, 5.029% against the 4.0% limit.
+copy of the ECO database, and the check then failed with 3,791 cells counted
+as moved, 5.027% against the 4.0% limit.
 
 .. list-table:: Run times of ``make eco`` in run R7
    :header-rows: 1
@@ -270,10 +272,10 @@ as moved, 5.029% against the 4.0% limit.
    * - extraction
      - 19 s
    * - repair, with detailed routing
-     - 379 s
+     - 370 s
    * - final
-     - 53 s
+     - 54 s
    * - layout
      - 8 s
    * - whole target
-     - 828 s
+     - 820 s

@@ -166,6 +166,11 @@ runs and stays a survivor in others.
      - 27 of 30
      - 19 of 20
      - 0, 3, 23, 103
+   * - whole sign-off and release runs of both revisions, run R7
+     - 28 of 30
+     - 19 of 20
+     - 0, 3, 103 (23 set aside by the tool's rule: it changes only a RAM's
+       idle pins, unused reads or order of words, or scan mode)
 
 Mutants that no port can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -161,11 +161,15 @@ foreach inst $held {
     $inst setDoNotTouch 0
 }
 
-# Legalize only new and resized cells, so that routed neighbours keep their wires
+# Legalize only new cells and the port buffers, so that routed neighbours keep their wires
+# Every other cell of the base is locked, a resized one too: it is no wider than its base master, so it
+# stays legal in its place. On run R7C, five hold buffers near the old pins were sized to cells of no
+# greater width, legalization moved them to make room for the larger port buffers, and the frozen
+# placement failed on them.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $places $name] && ![dict exists $port_buffers $name] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -136,7 +136,12 @@ sized ``place8335``, the buffer ahead of the ``sym_q[5]`` port buffer, from
 ``sg13g2_buf_1`` to ``sg13g2_buf_2``, legalization moved it one site, and the
 sign-off's frozen check failed on that move. Listing that cell by name did
 not serve, because the repair sizes other cells on another base, and a
-listed name that matches no change fails the check too. ``files.synth`` stays the base's synthesized netlist,
+listed name that matches no change fails the check too. While it legalizes,
+the repair then locks every base cell but the port buffers, a resized one
+too, since a cell no wider than its base master is legal in its place. On
+run R7C, six cells near the old pins (five of them hold buffers) had been sized to cells of no
+greater width, left free, and moved to make room for the larger port
+buffers. ``files.synth`` stays the base's synthesized netlist,
 since the function does not change.
 
 ``scripts/eco_share.tcl`` compares the ECO database with the base database.
@@ -157,7 +162,8 @@ Results
 -------
 
 The figures below are run R7's: ``make eco`` with the scripts of dd349b9 on
-the base revision's final database of that run, with 6 threads, and the
+the base revision's final database of that run (those of f4ad687 wrote the
+same repaired database on it, byte for byte), with 6 threads, and the
 whole ``signoff run signoff/str_eco.toml --release`` on its result. Slack is
 at the slow corner for setup and at the fast corner for hold, on extracted
 wires at the ECO budgets.

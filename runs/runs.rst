@@ -130,6 +130,39 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      - :doc:`route_5`
+   * - R6
+     - 25a24c9
+     - GDS; whole sign-off failed on one capacitance pin
+     - +0.088
+     - 0.0
+     - +0.039
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_6`
+   * - R7
+     - f0eaf6c, 3d3ccd7 [#r7]_
+     - GDS of both revisions; whole sign-off and release of each
+     - +0.088
+     - 0.0
+     - +0.039
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_6`
+   * - R7C
+     - bdea2e4, f4ad687 [#r7c]_
+     - ``make signoff`` from a clean clone, both revisions
+     - +0.220
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_6`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -153,3 +186,15 @@ flow's own figures otherwise.
    which e2f7636 fixed, and at the second repair round after ecbc06d renamed
    the extraction targets. Hold is the shift mode's at the fast corner, on one
    scan input path; functional hold passed.
+
+.. [#r7] The base flow of f0eaf6c from an empty build folder to the GDS, then
+   ``make signoff`` of 3d3ccd7, which changes only where the Makefile sets
+   the ECO folder, reusing the base stages by their input hashes. Hold is the
+   worst of both modes at the fast corner. The ECO's sign-off passed after
+   bdea2e4 listed one more frozen exception, and again with the repair of
+   dd349b9, which made that exception unneeded.
+
+.. [#r7c] ``make signoff`` from a clean clone of bdea2e4 for the base, and
+   ``make signoff-eco`` of f4ad687 on the same clone for the ECO, whose repair
+   the ECO's faults on this base called for. The base diverged from run R7 at
+   the clock tree stage, as the run record says.

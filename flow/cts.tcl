@@ -322,8 +322,11 @@ set drivers {}
 foreach sink $sinks {
     lappend drivers {*}[lindex $sink 2]
 }
+# Visit the drivers by name: a list of odb handles sorts by memory address, which differs from run to run and
+# made the split buffers' names, and every stage after them, differ between runs of the same inputs.
 set splits 0
-foreach inst [lsort -unique $drivers] {
+foreach driver_name [lsort -unique -dictionary [lmap inst $drivers {$inst getName}]] {
+    set inst [$block findInst $driver_name]
     set output [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
     set loads {}
     foreach iterm [[$output getNet] getITerms] {

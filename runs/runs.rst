@@ -163,6 +163,28 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      - :doc:`route_6`
+   * - R8
+     - ee6b282
+     - ``make signoff`` from a clean clone, both revisions
+     - +0.086
+     - 0.0
+     - +0.036
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_8`
+   * - R9
+     - 423a923
+     - ``make signoff`` from a clean clone, both revisions; release of each
+     - +0.131
+     - 0.0
+     - +0.040
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_8`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the

@@ -161,12 +161,12 @@ the functional constraints itself.
 Results
 -------
 
-The figures below are run R7's: ``make eco`` with the scripts of dd349b9 on
-the base revision's final database of that run (those of f4ad687 wrote the
-same repaired database on it, byte for byte), with 6 threads, and the
-whole ``signoff run signoff/str_eco.toml --release`` on its result. Slack is
-at the slow corner for setup and at the fast corner for hold, on extracted
-wires at the ECO budgets.
+The figures below are run R9's: ``make signoff`` of 423a923 from a clean
+clone, whose ``make eco`` ran the ECO scripts on that run's base database
+with 8 threads, then the whole ``signoff run signoff/str_eco.toml --record``
+and the project's checks, and ``signoff run signoff/str_eco.toml --release``
+on the same database. Slack is at the slow corner for setup and at the fast
+corner for hold, on extracted wires at the ECO budgets.
 
 .. list-table:: Port slack in the flow's reports (ns)
    :header-rows: 1
@@ -176,30 +176,31 @@ wires at the ECO budgets.
      - Pins moved, before repair
      - ECO final
    * - ``sym_*`` setup
-     - +0.192
-     - +0.026
-     - +0.211
+     - -0.044
+     - -0.175
+     - +0.302
    * - ``smp_*`` setup
-     - +1.732
-     - +1.732
-     - +1.732
+     - +1.698
+     - +1.698
+     - +1.698
    * - ``smp_*`` hold
-     - +0.111
-     - +0.111
-     - +0.111
+     - +0.115
+     - +0.115
+     - +0.115
    * - ``sym_*`` hold
-     - +1.205
-     - +1.220
-     - +1.220
+     - +1.235
+     - +1.256
+     - +1.239
 
-The pin move shifted the 23 pins 551.88 um north and moved their 23 port
-buffers beside their drivers, with 0 cells added and 0 resized, and routed
-the 46 changed nets with 0 violations. Repair reached +0.312 ns on
-``sym_*`` with 7 cells sized, then gave ``place8335`` its base master back
-(+0.173 ns before routing), so that 6 port buffers stay resized and 2 of them
-moved again; 13 nets were routed again with 0 violations. The worst setup
-slack of the whole design (+0.088 ns) and its worst hold slack (+0.053 ns in
-the flow's report) are the base's before and after the ECO.
+On this base the symbol outputs miss the ECO's 4.0 ns budget by 0.044 ns
+even on the base pins, so the repair is what closes them. The pin move
+shifted the 23 pins 551.88 um north and moved their 23 port buffers beside
+their drivers, with 0 cells added and 0 resized, and routed the 46 changed
+nets with 0 violations. Repair reached +0.301 ns on ``sym_*``, gave one wider
+cell its base master back (+0.278 ns before routing), and left 23 cells
+resized and 10 moved; 39 nets were routed again with 0 violations. The worst
+setup slack of the whole design (+0.131 ns) and its worst hold slack
+(+0.051 ns in the flow's report) are the base's before and after the ECO.
 
 .. list-table:: Sign-off timing of the ECO's ports (ns)
    :header-rows: 1
@@ -208,36 +209,37 @@ the flow's report) are the base's before and after the ECO.
      - Slow corner
      - Fast corner
    * - ``sym_*`` setup
-     - +0.211 (``sym_q[5]``)
-     - +2.432
+     - +0.302 (``sym_strobe``)
+     - +2.452
    * - ``sym_*`` hold
-     - +2.962
-     - +1.263
+     - +2.986
+     - +1.281
    * - ``smp_*`` setup
-     - +1.732
-     - +3.132
+     - +1.698
+     - +3.120
    * - ``smp_*`` hold
-     - +0.730
-     - +0.060
+     - +0.740
+     - +0.065
 
-The release run gave::
+The sign-off run and the release run gave::
 
+   SIGNOFF PASS str_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS str_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 with equivalence to the frozen RTL, slack in both modes at every corner,
-electrical, DRC, LVS (11 of 11), IR drop (0.078% on VDD, 0.065% on VSS),
-power (71.4 mW), the record (16 figures within their bounds of
+electrical, DRC, LVS (11 of 11), IR drop (0.077% on VDD, 0.064% on VSS),
+power (71.5 mW), the record (16 figures within their bounds of
 ``runs/signoff.csv``) and ``frozen`` (7 of 7 items: 0 changes to the clock
 tree, the logic, the placement, the pins and their order and the outline
 besides the listed exceptions, and no listed name without a change). The
-sign-off counted 0 cells added, 0 removed, 6 resized, 23 moved and 63 nets
+sign-off counted 0 cells added, 0 removed, 23 resized, 23 moved and 65 nets
 routed again.
 
 The project's checks on the ECO database and netlist passed: the clock check
-read the base's tree (6,554 sinks, insertion 2.421 to 2.897 ns, mean
-2.667 ns, spread 0.475 ns), the scan shift flushed all 8 chains, the
+read the base's tree (6,554 sinks, insertion 2.429 to 2.894 ns, mean
+2.668 ns, spread 0.465 ns), the scan shift flushed all 8 chains, the
 four-state reset simulation passed, both latencies held (window 8, 7 and 8
-cycles, loop 4 cycles), the sample hold check gave +0.111 ns at the fast
+cycles, loop 4 cycles), the sample hold check gave +0.115 ns at the fast
 corner, and the floorplan check found the symbol pins in the north third of
 the east edge. ``make check-final-eco-fails`` shows the same check failing
 on the base database, whose symbol pins are in the middle third.
@@ -254,34 +256,34 @@ on the base database, whose symbol pins are in the middle third.
    * - cells moved
      - 23, the symbol port buffers
    * - cells resized
-     - 6, all among the moved ones
+     - 23: 15 of the moved port buffers and 8 cells in their base places
    * - cells removed
      - 0
    * - share counted as moved
-     - 23 cells, 0.030% of the base's 75,410 cells
+     - 31 cells, 0.041% of the base's 75,426 cells
    * - with fillers
-     - 0.166% of 251,296 instances, with 395 fillers placed anew
+     - 0.163% of 251,301 instances, with 379 fillers placed anew
    * - routing violations
      - 0 after each stage, and no antenna violation
 
-``make check-eco-share-fails`` moved 3,769 of 75,397 cells one site east on a
-copy of the ECO database, and the check then failed with 3,791 cells counted
-as moved, 5.027% against the 4.0% limit.
+``make check-eco-share-fails`` moved 3,770 of 75,413 cells one site east on a
+copy of the ECO database, and the check then failed with 3,800 cells counted
+as moved, 5.038% against the 4.0% limit.
 
-.. list-table:: Run times of ``make eco`` in run R7
+.. list-table:: Run times of ``make eco`` in run R9
    :header-rows: 1
 
    * - Stage
      - Time
    * - pin move, with detailed routing
-     - 369 s
+     - 380 s
    * - extraction
-     - 19 s
+     - 23 s
    * - repair, with detailed routing
-     - 370 s
+     - 389 s
    * - final
-     - 54 s
+     - 61 s
    * - layout
      - 8 s
    * - whole target
-     - 820 s
+     - 861 s, the stages' sum

@@ -93,7 +93,7 @@ from Metal1 to TopMetal1 that covers the block. Chip wiring can therefore
 cross the block only on TopMetal2, which the block leaves free. Note that the
 obstructions also cover the pin shapes, as ``write_abstract_lef`` draws them,
 and that they end at the top of the block's own shapes, 6.93 um below the
-north edge of the die on the databases of run R7 in both revisions.
+north edge of the die on the databases of run R9 in both revisions.
 
 The script stops with an error when the abstract lacks a drawn pin for a port
 of the database or uses TopMetal2.
@@ -204,14 +204,14 @@ SPEF carry the ECO's moved and resized port buffers. The outline, every other
 pin, the supply straps, the clock tree and the scan chains and their order
 are the base revision's.
 
-On run R7's databases, ``make views`` and ``make views-eco`` took about 3
-minutes each (``flow/views.tcl`` 8 s, the slow, typical and fast sessions
-about 60 s each, with 4 threads). Each abstract has a drawn pin for each of
-the 171 ports and leaves TopMetal2 free. The three SPEF files take about
-75 MB each and the layout 89 MB. The scan order views of the two revisions
-are identical, and their pin order views differ only in the 23 ``sym_*``
-rows. The timing models give these ``clk`` to ``sym_valid`` delays with every
-port undriven:
+On run R9's databases, ``make views`` and ``make views-eco`` took about 3
+minutes each (``flow/views.tcl`` 7 to 9 s, the slow, typical and fast
+sessions 50 to 59 s each, with 4 threads). Each abstract has a drawn pin for
+each of the 171 ports and leaves TopMetal2 free. The three SPEF files take
+about 72 MB each and the layout 85 MB. The scan order views of the two
+revisions are identical, and their pin order views differ only in the 23
+``sym_*`` rows. Each corner's session reports the ``clk`` to ``sym_valid``
+arrival with every port undriven, as the timing model is written:
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +220,18 @@ port undriven:
      - Base revision
      - ECO revision
    * - slow
-     - 3.361 ns
-     - 3.597 ns
+     - 4.073 ns
+     - 3.503 ns
    * - typical
-     - 2.130 ns
-     - 2.276 ns
+     - 2.578 ns
+     - 2.225 ns
    * - fast
-     - 1.445 ns
-     - 1.532 ns
+     - 1.744 ns
+     - 1.513 ns
+
+``sym_valid`` is the base revision's latest symbol output in run R9 (sign-off
+slack +0.656 ns at the 3.3 ns budget): its port buffer ``output16127``
+(``sg13g2_buf_2``, at the pin) is driven through the delay cell
+``hold17489`` (``sg13g2_dlygate4sd3_1``). The ECO's repair made that cell a
+``sg13g2_buf_1`` in its place and the port buffer a ``sg13g2_buf_4`` beside
+it, so ``sym_valid`` arrives 0.57 ns earlier there at the slow corner.

@@ -118,13 +118,13 @@ The chip's drop to the crossings comes on top of it.
      - VSS
      - Run
    * - base
-     - 0.078% (0.93 mV), 2.6% of the budget
-     - 0.065% (0.78 mV), 2.2% of the budget
-     - sign-off, run R7
+     - 0.077% (0.93 mV), 2.6% of the budget
+     - 0.064% (0.76 mV), 2.1% of the budget
+     - sign-off, run R9
    * - ECO
-     - 0.078% (0.93 mV), 2.6% of the budget
-     - 0.065% (0.78 mV), 2.2% of the budget
-     - sign-off, run R7 ECO
+     - 0.077% (0.93 mV), 2.6% of the budget
+     - 0.064% (0.76 mV), 2.1% of the budget
+     - sign-off, run R9 ECO
 
 The drop is the sign-off's static analysis at the workload's power, fed at
 the crossings above (731 VDD and 704 VSS points, which ``make power-sources``

@@ -166,7 +166,7 @@ runs and stays a survivor in others.
      - 27 of 30
      - 19 of 20
      - 0, 3, 23, 103
-   * - whole sign-off and release runs of both revisions, run R7
+   * - whole sign-off and release runs of both revisions, runs R7 and R9
      - 28 of 30
      - 19 of 20
      - 0, 3, 103 (23 set aside by the tool's rule: it changes only a RAM's

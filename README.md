@@ -8,7 +8,7 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Routed layout of the base revision, run R7](runs/images/route_7.png)
+![Routed layout of the base revision, run R9](runs/images/route_9.png)
 
 Release 1.0 is **signed off** in both revisions: `signoff run` gives
 SIGNOFF PASS on `signoff/str.toml` (the base revision) and on
@@ -18,21 +18,18 @@ the north third of the east edge), with `signoff/pending` empty, and
 is fixed at 3,311.52 x 1,655.64 um of core (3,321.12 x 1,670.76 um die,
 5,548,794 um2).
 
-The release databases are those of run R7: the base flow of commit f0eaf6c
-built from an empty build folder, and the ECO built on its final database
-with the scripts of commit dd349b9; those of f4ad687 wrote the same repaired
-database on it, byte for byte. No base flow file changed after f0eaf6c. The figures below are run R7's.
-Run R7C, `make signoff` from a clean clone of commit
-bdea2e4 for the base and `make signoff-eco` of f4ad687 on the same clone,
-gave SIGNOFF PASS on the base with setup +0.220 ns and hold +0.031 ns, and
-every project check passing; its base diverged from run R7 at the clock tree
-stage. Its ECO gave SIGNOFF PASS with `sym_*` setup +0.313 ns in the flow's
-report and 29 cells counted as moved (0.038%), and every project check
-passed on it. The run
-records in `runs/` give the details, and `runs/signoff.csv` holds the
-figures that `signoff run --record` wrote on run R7.
+The release databases and every figure below come from run R9: one
+uninterrupted `make signoff` of commit 423a923 from a clean clone with an
+empty build folder, which built the base flow, then the ECO on the base's
+final database, and ran the whole sign-off and the project's checks on both
+revisions, followed by `signoff run ... --release` and `make views` of each
+revision on the same clone. No flow, constraint or sign-off file changed
+after 423a923. Run R8, the same `make signoff` of the commit before, also
+passed on both revisions; `runs/route_8.rst` gives both runs, and
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote in
+run R9.
 
-| Target | Limit | Base revision | ECO revision | Source in run R7 |
+| Target | Limit | Base revision | ECO revision | Source in run R9 |
 |---|---|---|---|---|
 | Search pass at the slowest step | at most 28,000 cycles | 27,344 | 27,344 | sign-off bench |
 | Window-to-output latency | at most 8 cycles | 8, 7, 8 (track2, track4, track_below2) | 8, 7, 8 | latency check, synthesized and final netlists |
@@ -40,21 +37,21 @@ figures that `signoff run --record` wrote on run R7.
 | Line and branch coverage | at least 90% | 98.8% and 97.7% | 98.8% and 97.7% | sign-off |
 | Mutants caught | at least 85% of all, 70% of control | 93.3% and 95% (survivors 0, 3, 103) | 93.3% and 95% | sign-off |
 | Cells | about 59,000 planned | 59,320 logic cells | the base's netlist | synthesis |
-| Setup slack, slow corner | at least 0 | +0.088 ns | +0.088 ns | sign-off |
-| Symbol outputs, setup | at least 0 at the budget | +0.892 ns at 3.3 ns | +0.211 ns at 4.0 ns | sign-off, slow corner |
-| Sample inputs, setup | at least 0 at the budget | +2.632 ns at 3.3 ns | +1.732 ns at 4.2 ns | sign-off, slow corner |
-| Hold slack, both modes | at least 0 | +0.039 ns, fast corner | +0.039 ns | sign-off |
-| Sample input hold, fast corner | at least 0 | +0.111 ns | +0.111 ns | sample hold check |
+| Setup slack, slow corner | at least 0 | +0.131 ns | +0.131 ns | sign-off |
+| Symbol outputs, setup | at least 0 at the budget | +0.656 ns at 3.3 ns | +0.302 ns at 4.0 ns | sign-off, slow corner |
+| Sample inputs, setup | at least 0 at the budget | +2.598 ns at 3.3 ns | +1.698 ns at 4.2 ns | sign-off, slow corner |
+| Hold slack, both modes | at least 0 | +0.040 ns, fast corner | +0.040 ns | sign-off |
+| Sample input hold, fast corner | at least 0 | +0.115 ns | +0.115 ns | sample hold check |
 | Slew, capacitance, fan-out | the kit's limits | 0 pins over | 0 pins over | sign-off, every corner and mode |
-| Clock insertion delay | at most 3.0 ns | 2.897 ns | 2.897 ns | clock check |
-| Clock spread | at most 0.6 ns | 0.475 ns | 0.475 ns | clock check |
+| Clock insertion delay | at most 3.0 ns | 2.894 ns | 2.894 ns | clock check |
+| Clock spread | at most 0.6 ns | 0.465 ns | 0.465 ns | clock check |
 | Clock tree of the ECO | unchanged | | 0 changes | sign-off frozen check |
 | Utilization | 54 +/- 2% | 54.3% | 54.3% | floorplan check |
 | Die area | at most 5,549,000 um2 | 5,548,794 um2 | 5,548,794 um2 | sign-off goal |
 | Symbol pins | base: middle third, ECO: north third of the east edge | middle third | north third | floorplan check |
-| Cells added or moved by the ECO | under 4% | | 23 of 75,410 cells, 0.030% (0 added, 23 moved, 6 of them resized, 0 removed) | share check |
-| Static IR drop | 3% per rail | 0.078% VDD, 0.065% VSS | 0.078% VDD, 0.065% VSS | sign-off |
-| Power, workload | | 71.3 mW | 71.4 mW | sign-off |
+| Cells added or moved by the ECO | under 4% | | 31 of 75,426 cells, 0.041% (0 added, 23 moved, 23 resized, 8 of them in place, 0 removed) | share check |
+| Static IR drop | 3% per rail | 0.077% VDD, 0.064% VSS | 0.077% VDD, 0.064% VSS | sign-off |
+| Power, workload | | 71.4 mW | 71.5 mW | sign-off |
 | DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
 | Scan shift and four-state reset | pass | 8 chains, 6,541 flops; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
 
@@ -84,15 +81,13 @@ Open:
 - The sign-off's gate-level and equivalence checks compare functional mode
   only (`scan_en` and `test_mode` at 0); scan is covered by the project's
   shift simulation.
-- The flow is not shown to repeat exactly. Runs R6 and R7 gave the same
-  figures stage by stage, but run R7C, on a clean clone with the same base
-  scripts and 8 threads while other runs loaded the machine, diverged in the
-  clock tree stage (see `runs/route_6.rst`); the cause was not found.
-- No single uninterrupted `make signoff` of the final commit from a clean
-  checkout has run: run R7 was resumed after a Makefile fix, and run R7C's
-  ECO was built again after two fixes of the ECO's repair that its base
-  called for. Both revisions passed sign-off on both runs' databases as the
-  run record gives.
+- The flow is shown to repeat exactly only up to detailed routing. Runs R7,
+  R7C and R8 diverged after the clock tree stage, because it named the
+  buffers that split clock nets in the order of their memory addresses;
+  commit 423a923 orders them by name. A second run of run R9's flow from the
+  tree stage then wrote byte-identical databases up to detailed routing. The
+  stages after it, and the ECO, were not run a second time on the same
+  inputs (see `runs/route_8.rst`).
 
 ## Building and testing
 
@@ -108,17 +103,17 @@ signoff/str_eco.toml --only lock,design`), the four-state reset simulation
 and its planted fault, the flow through placement with its stop conditions
 and their planted faults, the floorplan check on the placed design and on a
 damaged copy, and `signoff run --early` on the placed database. A run of
-`.ci/run` on a clean clone of commit f4ad687, with `CI=true` and an empty
-`HOME`, passed in 481 s.
+`.ci/run` on a clean clone of commit 423a923, with `CI=true` and an empty
+`HOME`, passed in 533 s.
 
 `make signoff` builds both revisions from a clean checkout to the GDS (the
 base flow, then the ECO on the base's final database) and then runs the
 whole sign-off and the project's own checks on each (`make signoff-base`,
 then `make signoff-eco`). Every check runs whatever the others give, and the
-target fails if any of them failed. In run R7 the base flow took 4,070 s on 8 threads,
-most of it detailed routing and the repair rounds on the routed wires, the
-ECO 828 s, and each revision's sign-off with the project's checks about 40
-minutes. The
+target fails if any of them failed. In run R9 the whole target took 9,816 s
+on 8 threads a stage: the base flow 4,551 s, most of it detailed routing
+and the repair rounds on the routed wires, the ECO 861 s, and each
+revision's sign-off with the project's checks about 40 minutes. The
 project's checks, each with a planted fault that it catches:
 
 | Target | Check |

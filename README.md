@@ -24,7 +24,7 @@ empty build folder, which built the base flow, then the ECO on the base's
 final database, and ran the whole sign-off and the project's checks on both
 revisions, followed by `signoff run ... --release` and `make views` of each
 revision on the same clone. No flow, constraint or sign-off file changed
-after 423a923. Run R8, the same `make signoff` of the commit before, also
+after 423a923 but `runs/signoff.csv`, the record that run R9 wrote. Run R8, the same `make signoff` of the commit before, also
 passed on both revisions; `runs/route_8.rst` gives both runs, and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote in
 run R9.

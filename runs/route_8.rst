@@ -33,10 +33,14 @@ kept: for run R7C the cause is inferred, not shown.
 object's memory address, which differs from run to run. Commit 423a923
 visits the drivers by instance name instead. Run R9 and a second run of the
 flow from the tree stage on its placed database (same scripts, 8 threads,
-while run R9's ECO and sign-off loaded the machine) then wrote byte-identical
-``5_1_tree.odb``, ``5_cts.odb``, ``6_1_grt.odb`` and ``6_2_route.odb``, and
-the same logs save for run times. The stages after detailed routing were not
-run a second time.
+started while run R9's ECO and sign-off loaded the machine) then wrote
+byte-identical databases at every stage: ``5_1_tree.odb``, ``5_cts.odb``,
+``6_1_grt.odb``, ``6_2_route.odb``, both repair rounds, the route fix and
+``6_final.odb`` with its netlist and DEF. Their SPEF files differ only in
+the date line. ``make eco`` on that second base then wrote the same
+``6_1_pins.odb``, ``6_2_repair.odb``, ``6_final.odb``, netlist and DEF as
+run R9's ECO, byte for byte. The sign-off was not run a second time on these
+databases, since they are the same files.
 
 Run R8, commit ee6b282
 ----------------------

@@ -81,13 +81,16 @@ Open:
 - The sign-off's gate-level and equivalence checks compare functional mode
   only (`scan_en` and `test_mode` at 0); scan is covered by the project's
   shift simulation.
-- The flow is shown to repeat exactly only up to detailed routing. Runs R7,
-  R7C and R8 diverged after the clock tree stage, because it named the
-  buffers that split clock nets in the order of their memory addresses;
-  commit 423a923 orders them by name. A second run of run R9's flow from the
-  tree stage then wrote byte-identical databases up to detailed routing. The
-  stages after it, and the ECO, were not run a second time on the same
-  inputs (see `runs/route_8.rst`).
+- Exact repeat of the flow is shown once. Runs R7, R7C and R8 diverged
+  after the clock tree stage, because it named the buffers that split clock
+  nets in the order of their memory addresses; commit 423a923 orders them by
+  name. A second run of run R9's base flow from the tree stage wrote
+  byte-identical databases at every stage up to the final one, and runs R7,
+  R8 and R9 wrote the same synthesized netlist and placed database.
+  The ECO stages on that second base wrote the same ECO database, netlist
+  and DEF as run R9's, byte for byte. Repeat is shown at 8 threads only, and
+  the sign-off was not run a second time on the same databases (see
+  `runs/route_8.rst`).
 
 ## Building and testing
 

@@ -11,15 +11,16 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/str_shift.sdc
 
-.PHONY: synth floorplan pdn global_place scan place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
+.PHONY: synth floorplan pdn global_place scan spares place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
 	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views route_fix \
-	check-repair-guard-fails check-final-eco check-final-eco-fails eco views-eco signoff-base signoff-eco check-eco-share check-eco-share-fails FORCE
+	check-repair-guard-fails check-spares check-spares-fails check-final-eco check-final-eco-fails eco views-eco signoff-base signoff-eco check-eco-share check-eco-share-fails FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 global_place: $(FLOW)/4_1_global.odb
 scan: $(FLOW)/4_2_scan.odb
+spares: $(FLOW)/4_3_spares.odb
 place: $(FLOW)/4_place.odb
 cts: $(FLOW)/5_1_tree.odb
 repair: $(FLOW)/5_cts.odb
@@ -77,7 +78,12 @@ $(FLOW)/scan.sha: $(FLOW)/4_1_global.odb flow/scan.tcl flow/platform.tcl FORCE
 $(FLOW)/4_2_scan.odb: $(FLOW)/scan.sha
 	$(call run,scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW)/place.sha: $(FLOW)/4_2_scan.odb flow/place.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/spares.sha: $(FLOW)/4_2_scan.odb flow/spares.tcl flow/spare_plan.tcl flow/outline.tcl flow/platform.tcl FORCE
+	$(stamp)
+$(FLOW)/4_3_spares.odb: $(FLOW)/spares.sha
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+
+$(FLOW)/place.sha: $(FLOW)/4_3_spares.odb flow/place.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/4_place.odb: $(FLOW)/place.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
@@ -99,7 +105,7 @@ $(FLOW)/6_1_grt.odb: $(FLOW)/global_route.sha
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 
 # Route in detail only when global routing left no overflow and setup is nearly met
-$(FLOW)/route.sha: $(FLOW)/6_1_grt.odb flow/route.tcl flow/platform.tcl FORCE
+$(FLOW)/route.sha: $(FLOW)/6_1_grt.odb flow/route.tcl flow/decap.tcl flow/outline.tcl flow/platform.tcl FORCE
 	$(stamp)
 $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
@@ -109,7 +115,7 @@ $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 $(FLOW)/6_2_route_fast.spef: $(FLOW)/6_2_route.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract,EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/guard.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 	$(call run,route_repair,REPAIR_INPUT=6_2_route REPAIR_OUTPUT=6_3_repair $(OPENROAD) flow/route_repair.tcl)
@@ -117,7 +123,7 @@ $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 $(FLOW)/6_3_repair_fast.spef: $(FLOW)/6_3_repair.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract_2,EXTRACT_STAGE=6_3_repair $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/guard.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 	$(call run,route_repair_2,REPAIR_INPUT=6_3_repair REPAIR_OUTPUT=6_4_repair $(OPENROAD) flow/route_repair.tcl)
@@ -126,7 +132,7 @@ $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 $(FLOW)/6_4_repair_fast.spef: $(FLOW)/6_4_repair.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract_3,EXTRACT_STAGE=6_4_repair $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_fix.sha: $(FLOW)/6_4_repair.odb $(FLOW)/6_4_repair_fast.spef flow/route_fix.tcl flow/guard.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_fix.sha: $(FLOW)/6_4_repair.odb $(FLOW)/6_4_repair_fast.spef flow/route_fix.tcl flow/guard.tcl flow/decap.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_5_fix.odb: $(FLOW)/route_fix.sha
 	$(call run,route_fix,$(OPENROAD) flow/route_fix.tcl)
@@ -222,6 +228,20 @@ check-repair-guard-fails: $(FLOW)/6_final.odb
 	! GUARD_DB=$(FLOW)/6_final.odb $(OPENROAD) tests/cases/resize_only.tcl | tee $(FLOW)/tests/resize_only.log
 	grep -q "resize_only: FAIL the guard finds" $(FLOW)/tests/resize_only.log
 
+# Hold the spare clusters and the decap to their plan on a final database, the base one by default
+SPARE_DB ?= $(FLOW)/6_final.odb
+check-spares: $(SPARE_DB)
+	SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/spare_check.tcl
+
+# Show that the spare check fails on a copy with one cluster and one logic tile's decap removed
+SPARE_DAMAGED ?= $(FLOW)/tests/damaged_spares
+check-spares-fails: $(SPARE_DB)
+	@mkdir -p $(dir $(SPARE_DAMAGED))
+	SPARE_DB=$(SPARE_DB) DAMAGED_DB=$(SPARE_DAMAGED).odb $(OPENROAD) tests/cases/damage_spares.tcl
+	! SPARE_DB=$(SPARE_DAMAGED).odb $(OPENROAD) scripts/spare_check.tcl | tee $(SPARE_DAMAGED).log
+	grep -q "spare_check: FAIL cluster .* is missing" $(SPARE_DAMAGED).log
+	grep -q "spare_check: FAIL tile .* um2 of decap, under" $(SPARE_DAMAGED).log
+
 # Rebuild both revisions to the GDS, then run the sign-off and the project's own checks on each
 # Every check runs whatever the others give, and the target fails if any of them failed.
 signoff: $(FLOW)/6_final.gds $(ECO_DIR)/6_final.gds
@@ -234,7 +254,7 @@ signoff-base: $(FLOW)/6_final.gds
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
 	signoff run signoff/str.toml --record --out build/signoff/str -j 8 || status=1; \
-	for check in check-final check-clock check-scan check-reset check-sample-hold check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails check-sample-hold-fails check-repair-guard-fails; do \
+	for check in check-final check-clock check-spares check-scan check-reset check-sample-hold check-spares-fails check-scan-fails check-clock-fails check-floorplan-fails check-reset-fails check-sample-hold-fails check-repair-guard-fails; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	RESET_NETLIST=$(FLOW)/6_final.v $(MAKE) check-reset || { echo "signoff: check-reset on the final netlist failed"; status=1; }; \
@@ -245,7 +265,7 @@ signoff-base: $(FLOW)/6_final.gds
 	exit $$status
 
 # I/O ECO revision, a scripted change on the base's final database
-ECO_SCRIPTS := flow/platform.tcl flow/routing.tcl $(CONSTRAINTS) constraints/str_eco.sdc
+ECO_SCRIPTS := flow/platform.tcl flow/routing.tcl flow/decap.tcl $(CONSTRAINTS) constraints/str_eco.sdc
 ECO_ENV = ECO_BASE=$(FLOW)/6_final ECO_DIR=$(ECO_DIR)
 
 eco: $(ECO_DIR)/6_final.gds
@@ -305,6 +325,8 @@ signoff-eco: $(ECO_DIR)/6_final.gds
 	RESET_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-reset || { echo "signoff-eco: check-reset failed"; status=1; }; \
 	HOLD_DB=$(ECO_DIR)/6_final.odb $(MAKE) check-sample-hold || { echo "signoff-eco: check-sample-hold failed"; status=1; }; \
 	LATENCY_NETLIST=$(ECO_DIR)/6_final.v $(MAKE) check-latency || { echo "signoff-eco: check-latency failed"; status=1; }; \
+	SPARE_DB=$(ECO_DIR)/6_final.odb $(MAKE) check-spares || { echo "signoff-eco: check-spares failed"; status=1; }; \
+	SPARE_DB=$(ECO_DIR)/6_final.odb SPARE_DAMAGED=$(ECO_DIR)/tests/damaged_spares $(MAKE) check-spares-fails || { echo "signoff-eco: check-spares-fails failed"; status=1; }; \
 	for check in check-final-eco check-final-eco-fails check-eco-share check-eco-share-fails; do \
 		$(MAKE) $$check || { echo "signoff-eco: $$check failed"; status=1; }; \
 	done; \

@@ -518,4 +518,15 @@ check_placement
 estimate_parasitics -placement
 puts [format "cts: after repair, worst slack %.3f ns, TNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
+# Hold the spare flops, now that the tree has reached them
+# The spare stage holds every other spare cell, but the tree builder stops on a held flop (ODB-0370).
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "cts: $held spare flops held"
+
 write_db $build_dir/5_1_tree.odb

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/routing.tcl
+source flow/decap.tcl
 set_thread_count 6
 
 # Read the base revision's final database, both corners, the ECO budgets and the base's extracted wires
@@ -68,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 
 # Route globally from the base's wires, so that the router follows every move below
-remove_fillers
+remove_fill eco
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 reserve_routing_capacity
 global_route -start_incremental
@@ -123,6 +124,9 @@ foreach name $symbol_pins {
     lappend port_buffers $buffer
 }
 puts "eco: [llength $port_buffers] port buffers moved beside their drivers"
+
+# Clear the decap under the moved buffers
+clear_decap eco $places
 
 # Legalize the moved buffers alone, so that routed neighbours keep their wires
 set locked {}
@@ -211,8 +215,9 @@ if {[file exists $drc_report]} {
 }
 puts "eco: $violations routing violations"
 
-# Fill the rows again, without decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the rows again, with fill cells only
+filler_placement $fill_masters
+puts "eco: [decap_count] decap cells"
 global_connect
 check_placement
 check_antennas -report_file $eco_dir/reports/6_1_pins_antenna.rpt

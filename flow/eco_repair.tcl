@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/routing.tcl
+source flow/decap.tcl
 set_thread_count 6
 
 # Read the pin move's routed database, both corners, the ECO budgets and its extracted wires
@@ -110,7 +111,7 @@ report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
 # Route globally from the routed wires, so that the router follows every change below
-remove_fillers
+remove_fill eco_repair
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 reserve_routing_capacity
 global_route -start_incremental
@@ -160,6 +161,9 @@ report_ports "repaired, every other cell in its place"
 foreach inst $held {
     $inst setDoNotTouch 0
 }
+
+# Clear the decap under new and resized cells
+clear_decap eco_repair $places
 
 # Legalize only new cells and the port buffers, so that routed neighbours keep their wires
 # Every other cell of the base is locked, a resized one too: it is no wider than its base master, so it
@@ -254,8 +258,9 @@ if {[file exists $drc_report]} {
 }
 puts "eco_repair: $violations routing violations"
 
-# Fill the rows again, without decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the rows again, with fill cells only
+filler_placement $fill_masters
+puts "eco_repair: [decap_count] decap cells"
 global_connect
 check_placement
 check_antennas -report_file $eco_dir/reports/6_2_repair_antenna.rpt

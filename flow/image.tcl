@@ -19,6 +19,15 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# Mark the spare clusters and the decap, with the wires hidden, when IMAGE_MARK is set
+if {[info exists ::env(IMAGE_MARK)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible true
+    select -type Inst -name DECAP_* -highlight 2
+    select -type Inst -name spare_* -highlight 0
+    gui::clear_selections
+}
+
 # Save the whole die
 # Without a window, save_image needs an explicit area.
 set image $build_dir/reports/[file rootname [file tail $database]].png

@@ -6,7 +6,7 @@ set_thread_count 8
 file mkdir $build_dir/reports
 
 # Read design, slow corner and constraints
-read_db $build_dir/4_2_scan.odb
+read_db $build_dir/4_3_spares.odb
 read_liberty $cell_lib(slow)
 foreach master $sram_masters {
     read_liberty [sram_view $master lib slow]

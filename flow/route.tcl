@@ -28,7 +28,7 @@ if {$worst < -0.3} {
 }
 puts [format "route: worst setup slack %.3f ns before routing" $worst]
 
-# Remove buffers that drive nothing
+# Remove buffers that drive nothing, but the held spare buffers
 # The tree stage moves symbol registers and far sinks onto other leaves, which can leave a clock buffer
 # without loads, and the router stops on its output pin, which no guide visits (DRT-0222).
 set block [ord::get_db_block]
@@ -36,7 +36,7 @@ set removed 0
 for {set found 1} {$found} {} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm X] getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
         odb::dbInst_destroy $inst
@@ -48,6 +48,16 @@ for {set found 1} {$found} {} {
     }
 }
 puts "route: $removed buffers without loads removed"
+
+# Place decap in the free sites, outside the ECO area, so that routing works around its Metal1
+source flow/outline.tcl
+source flow/decap.tcl
+set dbu [$block getDbUnitsPerMicron]
+lassign $eco_area x1 y1 x2 y2
+insert_decap route [list [expr {round(($core_margin_x + $x1) * $dbu)}] [expr {round(($core_margin_y + $y1) * $dbu)}] \
+    [expr {round(($core_margin_x + $x2) * $dbu)}] [expr {round(($core_margin_y + $y2) * $dbu)}]]
+global_connect
+check_placement
 
 # Route in detail
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -64,8 +74,9 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
-# Fill the rows once the diodes are in, without decap, which breaks Metal1 spacing (M1.b)
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the rest of the rows once the diodes are in
+filler_placement $fill_masters
+puts "route: [decap_count] decap cells after antenna repair"
 global_connect
 check_placement
 

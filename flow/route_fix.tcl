@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/guard.tcl
+source flow/decap.tcl
 set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
@@ -48,7 +49,7 @@ set places {}
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [cell_place $inst]
 }
-remove_fillers
+remove_fill route_fix
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 
@@ -100,6 +101,9 @@ foreach net [$block getNets] {
 puts "route_fix: $resized buffers sized up, $buffered drivers buffered"
 report_slack "fixed"
 
+# Clear the decap under new and resized cells
+clear_decap route_fix $places
+
 # Legalize only new and resized cells, so that routed neighbours keep their wires
 set locked {}
 foreach inst [$block getInsts] {
@@ -144,8 +148,9 @@ if {$unrouted > 0} {
     }
 }
 
-# Fill the rows again, without decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the rows again, with fill cells only
+filler_placement $fill_masters
+puts "route_fix: [decap_count] decap cells"
 global_connect
 check_placement
 check_antennas -report_file $build_dir/reports/antenna.rpt

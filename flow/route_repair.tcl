@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/guard.tcl
+source flow/decap.tcl
 set build_dir build/flow
 set_thread_count 8
 
@@ -111,7 +112,7 @@ proc clock_leaves {} {
 # The tree is balanced on global routes, which read a sink's arrival about 0.1 ns off the routed wires. So
 # each leaf whose earliest sink comes more than 0.45 ns before the latest one gets delay buffers at its
 # input, about 0.15 ns each at the slow corner, as long as its own latest sink stays below the latest.
-remove_fillers
+remove_fill route_repair
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 set leaves [clock_leaves]
@@ -251,6 +252,9 @@ foreach name [dict keys $held] {
     [$block findNet $name] setDoNotTouch 0
 }
 
+# Clear the decap under new and resized cells
+clear_decap route_repair $places
+
 # Legalize only new and resized cells, so that routed neighbours keep their wires
 set locked {}
 foreach inst [$block getInsts] {
@@ -304,8 +308,9 @@ if {$unrouted > 0} {
     }
 }
 
-# Fill the rows again, without decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the rows again, with fill cells only
+filler_placement $fill_masters
+puts "route_repair: [decap_count] decap cells"
 global_connect
 check_placement
 check_antennas -report_file $build_dir/reports/antenna.rpt

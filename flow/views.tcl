@@ -132,6 +132,38 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}
 close $handle
 puts "views: wrote the scan order to $views_dir/str_top_scan.csv, [join $chains {, }] flops by chain"
 
+# Write the spare cells, each pin with what drives it: tie low (0), tie high (1), the clock tree, or open
+set handle [open $views_dir/str_top_spares.csv w]
+puts $handle "cell,master,x_um,y_um,orient,cluster,pins"
+set dbu [$block getDbUnitsPerMicron]
+set spares 0
+foreach name [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+    if {![regexp {^spare_(\d+)_} $name -> cluster]} continue
+    set inst [$block findInst $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set tie open
+        } elseif {[$iterm isOutputSignal]} {
+            set tie [$net getName]
+        } elseif {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set tie "clock [$net getName]"
+        } else {
+            set driver [[[$net getFirstOutput] getInst] getMaster]
+            set tie [dict get {sg13g2_tiehi 1 sg13g2_tielo 0} [$driver getName]]
+        }
+        lappend pins "[[$iterm getMTerm] getName]=$tie"
+    }
+    lassign [$inst getLocation] x y
+    puts $handle [format "%s,%s,%.2f,%.2f,%s,%s,%s" $name [[$inst getMaster] getName] [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [$inst getOrient] $cluster [join $pins " "]]
+    incr spares
+}
+close $handle
+puts "views: wrote $spares spare and tie cells to $views_dir/str_top_spares.csv"
+
 # Copy the layout
 if {![file exists $gds]} {
     puts "views: FAIL no layout $gds"

@@ -32,6 +32,7 @@ set cell_area 0.0
 set sram_area 0.0
 set sram_insts {}
 set flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -44,6 +45,11 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     if {[$master isSequential] && ![regexp {^sg13g2_(dl|s?lgcp)} [$master getName]]} {
+        # Spare flops stay out of the chains, so they are counted apart
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         incr flops
         if {![string match sg13g2_sdf* [$master getName]]} {
             lappend plain_flops [$inst getName]
@@ -88,7 +94,7 @@ if {$eco_cells > 10} {
 }
 
 # Check scan flops
-puts "check_floorplan: $flops flops, [llength $plain_flops] without scan"
+puts "check_floorplan: $flops flops, [llength $plain_flops] without scan, and $spare_flops spare flops out of the chains"
 if {$flops == 0} {
     fail "no flops found"
 }

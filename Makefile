@@ -13,7 +13,7 @@ CONSTRAINTS := constraints/str_common.sdc constraints/str_func.sdc constraints/s
 
 .PHONY: synth floorplan pdn global_place scan spares place cts repair global_route route route_repair final gds ci-flow ci-flow-fails \
 	check-floorplan check-floorplan-fails check-final power-sources check-reset check-reset-fails check-latency check-latency-fails check-sample-hold check-sample-hold-fails check-clock check-clock-fails check-scan check-scan-fails signoff image views route_fix \
-	check-repair-guard-fails check-spares check-spares-fails check-final-eco check-final-eco-fails eco views-eco signoff-base signoff-eco check-eco-share check-eco-share-fails FORCE
+	check-repair-guard-fails check-spares check-spares-fails report-decap check-final-eco check-final-eco-fails eco views-eco signoff-base signoff-eco check-eco-share check-eco-share-fails FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -241,6 +241,11 @@ check-spares-fails: $(SPARE_DB)
 	! SPARE_DB=$(SPARE_DAMAGED).odb $(OPENROAD) scripts/spare_check.tcl | tee $(SPARE_DAMAGED).log
 	grep -q "spare_check: FAIL cluster .* is missing" $(SPARE_DAMAGED).log
 	grep -q "spare_check: FAIL tile .* um2 of decap, under" $(SPARE_DAMAGED).log
+
+# Report the decap by tile and beside the clock tree buffers and the SRAMs' supply pins
+DECAP_DB ?= $(FLOW)/6_final.odb
+report-decap: $(DECAP_DB)
+	DECAP_DB=$(DECAP_DB) $(OPENROAD) scripts/decap_report.tcl
 
 # Rebuild both revisions to the GDS, then run the sign-off and the project's own checks on each
 # Every check runs whatever the others give, and the target fails if any of them failed.

@@ -115,7 +115,7 @@ $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 $(FLOW)/6_2_route_fast.spef: $(FLOW)/6_2_route.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract,EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/decap_room.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 	$(call run,route_repair,REPAIR_INPUT=6_2_route REPAIR_OUTPUT=6_3_repair $(OPENROAD) flow/route_repair.tcl)
@@ -123,7 +123,7 @@ $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 $(FLOW)/6_3_repair_fast.spef: $(FLOW)/6_3_repair.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract_2,EXTRACT_STAGE=6_3_repair $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/decap_room.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 	$(call run,route_repair_2,REPAIR_INPUT=6_3_repair REPAIR_OUTPUT=6_4_repair $(OPENROAD) flow/route_repair.tcl)
@@ -132,7 +132,7 @@ $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 $(FLOW)/6_4_repair_fast.spef: $(FLOW)/6_4_repair.odb flow/extract.tcl flow/routing.tcl
 	$(call run,extract_3,EXTRACT_STAGE=6_4_repair $(OPENROAD) flow/extract.tcl)
 
-$(FLOW)/route_fix.sha: $(FLOW)/6_4_repair.odb $(FLOW)/6_4_repair_fast.spef flow/route_fix.tcl flow/guard.tcl flow/decap.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/route_fix.sha: $(FLOW)/6_4_repair.odb $(FLOW)/6_4_repair_fast.spef flow/route_fix.tcl flow/guard.tcl flow/decap.tcl flow/decap_room.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/6_5_fix.odb: $(FLOW)/route_fix.sha
 	$(call run,route_fix,$(OPENROAD) flow/route_fix.tcl)
@@ -270,7 +270,7 @@ signoff-base: $(FLOW)/6_final.gds
 	exit $$status
 
 # I/O ECO revision, a scripted change on the base's final database
-ECO_SCRIPTS := flow/platform.tcl flow/routing.tcl flow/decap.tcl $(CONSTRAINTS) constraints/str_eco.sdc
+ECO_SCRIPTS := flow/platform.tcl flow/routing.tcl flow/decap.tcl flow/decap_room.tcl $(CONSTRAINTS) constraints/str_eco.sdc
 ECO_ENV = ECO_BASE=$(FLOW)/6_final ECO_DIR=$(ECO_DIR)
 
 eco: $(ECO_DIR)/6_final.gds

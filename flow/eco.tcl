@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/routing.tcl
 source flow/decap.tcl
+source flow/decap_room.tcl
 set_thread_count 6
 
 # Read the base revision's final database, both corners, the ECO budgets and the base's extracted wires
@@ -125,8 +126,9 @@ foreach name $symbol_pins {
 }
 puts "eco: [llength $port_buffers] port buffers moved beside their drivers"
 
-# Clear the decap under the moved buffers
+# Clear the decap under the moved buffers, and move those that overlap a cell to room among decap
 clear_decap eco $places
+make_room eco $places
 
 # Legalize the moved buffers alone, so that routed neighbours keep their wires
 set locked {}

@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/routing.tcl
 source flow/decap.tcl
+source flow/decap_room.tcl
 set_thread_count 6
 
 # Read the pin move's routed database, both corners, the ECO budgets and its extracted wires
@@ -162,8 +163,9 @@ foreach inst $held {
     $inst setDoNotTouch 0
 }
 
-# Clear the decap under new and resized cells
+# Clear the decap under new and resized cells, and move those that overlap a cell to room among decap
 clear_decap eco_repair $places
+make_room eco_repair $places
 
 # Legalize only new cells and the port buffers, so that routed neighbours keep their wires
 # Every other cell of the base is locked, a resized one too: it is no wider than its base master, so it

@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/guard.tcl
 source flow/decap.tcl
+source flow/decap_room.tcl
 set build_dir build/flow
 set_thread_count 8
 file mkdir $build_dir/reports
@@ -101,8 +102,9 @@ foreach net [$block getNets] {
 puts "route_fix: $resized buffers sized up, $buffered drivers buffered"
 report_slack "fixed"
 
-# Clear the decap under new and resized cells
+# Clear the decap under new and resized cells, and move those that overlap a cell to room among decap
 clear_decap route_fix $places
+make_room route_fix $places
 
 # Legalize only new and resized cells, so that routed neighbours keep their wires
 set locked {}

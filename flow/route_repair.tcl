@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/guard.tcl
 source flow/decap.tcl
+source flow/decap_room.tcl
 set build_dir build/flow
 set_thread_count 8
 
@@ -252,8 +253,9 @@ foreach name [dict keys $held] {
     [$block findNet $name] setDoNotTouch 0
 }
 
-# Clear the decap under new and resized cells
+# Clear the decap under new and resized cells, and move those that overlap a cell to room among decap
 clear_decap route_repair $places
+make_room route_repair $places
 
 # Legalize only new and resized cells, so that routed neighbours keep their wires
 set locked {}

@@ -65,6 +65,8 @@ foreach inst [$block getInsts] {
 # down to RESET_B pins.
 set reset_nets {}
 foreach net [$block getNets] {
+    # Leave out nets held already, the spare cells' tie nets, so that their hold outlasts this round
+    if {[$net isDoNotTouch]} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
             lappend reset_nets $net

@@ -100,6 +100,49 @@ foreach net [$block getNets] {
     }
 }
 puts "route_fix: $resized buffers sized up, $buffered drivers buffered"
+
+# Buffer each clock leaf whose register clock pins see slow edges
+# In run R10 a leaf driven from the corridor across an SRAM strip gave its six registers in bank 0's channel
+# 244 ps at the typical corner, against sign-off's 150 ps, and 299 ps at the slow one. A sg13g2_buf_8 at the
+# registers' centre then drives them, and the long wire only its input. The limit here is 170 ps at the slow
+# corner, which scales to 139 ps at the typical one by that net's ratio. A held spare flop is released for
+# the reconnection and held again.
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set worst 0.0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [string match *lgcp* [$master getName]]} continue
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lappend sinks $iterm
+    }
+    if {[llength $sinks] == 0 || $worst <= 0.170} continue
+    set x 0.0
+    set y 0.0
+    set held {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x / double([llength $sinks])}]
+        set y [expr {$y + $sink_y / double([llength $sinks])}]
+        if {[[$iterm getInst] isDoNotTouch]} {
+            [$iterm getInst] setDoNotTouch 0
+            lappend held [$iterm getInst]
+        }
+    }
+    set name clock_leaf_[incr leaf_buffers]
+    puts [format "route_fix: %s reaches %d registers at %.0f ps, buffered by %s" [$net getName] [llength $sinks] [expr {$worst * 1000}] $name]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets [$net getName]]] -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set buffer [[[[lindex $sinks 0] getNet] getFirstOutput] getInst]
+    [[$buffer findITerm A] getNet] setSigType CLOCK
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}
+puts "route_fix: $leaf_buffers clock leaves buffered"
 report_slack "fixed"
 
 # Clear the decap under new and resized cells, and move those that overlap a cell to room among decap

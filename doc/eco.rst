@@ -92,6 +92,15 @@ built. Repair sizes cells and may split loads, but does not rebuffer, because
 OpenROAD's rebuffering on global routes stopped with RSZ-0074 on this design.
 Only new and resized cells are legalized, and their nets are routed again.
 
+The base keeps decap in its rows from release 1.1 on, and both stages keep it.
+They remove the fill cells only, and a moved or resized cell that overlaps
+another goes to the nearest place among decap, whose decap is removed
+(``flow/decap_room.tcl``). The rows are filled again with fill cells alone.
+On run R10's base, the pin move placed its 23 buffers up to 4.8 um from the
+driver and removed 14 decap cells for them, and the repair stage resized one
+cell in place and removed none. The spare cells stay held through both
+stages, and no spare is used.
+
 The final stage writes the database, DEF, netlist and the SPEF of each corner,
 and reports the pin span and the timing on the extracted wires.
 

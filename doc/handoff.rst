@@ -46,8 +46,12 @@ Views
    * - scan order
      - ``str_top_scan.csv``
      - each chain traced from its ``scan_in`` through the ``SCD`` pins
+   * - spare cells
+     - ``str_top_spares.csv``
+     - every ``spare_*`` cell with its place and what drives each pin
 
-``flow/views.tcl`` writes the layout, abstract, netlists, pin order and scan order.
+``flow/views.tcl`` writes the layout, abstract, netlists, pin order, scan order
+and spare cell list.
 ``flow/views_corner.tcl`` writes the timing model, parasitics and constraints
 of one corner, and ``make views`` runs it once for each corner, each in an
 OpenROAD session of its own. With several corners loaded in one session the
@@ -162,6 +166,46 @@ left out because they are the straps in the abstract.
 
 The rows run edge by edge (west, east, south, north), and along each edge
 from its south or west end.
+
+Spare cells
+-----------
+
+``str_top_spares.csv`` has one row for each spare and tie cell, sorted by
+name, so the cells of a cluster stand together. A metal-only change takes its
+cells from this list (the integration notes give the clusters and the steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``cell``
+     - instance name, ``spare_<cluster>_<kind>_<n>``
+   * - ``master``
+     - library cell
+   * - ``x_um``, ``y_um``
+     - origin of the cell in die coordinates
+   * - ``orient``
+     - orientation of the cell, that of its row
+   * - ``cluster``
+     - two-digit cluster number
+   * - ``pins``
+     - each signal pin with what drives it: ``0`` for the cluster's tie low,
+       ``1`` for its tie high, ``clock:`` and the clock tree net for a
+       flip-flop's ``CLK`` (``CLK=clock:clknet_leaf_48_clock_registers_3_net``),
+       ``open`` for an unconnected output, and the net name for a tie
+       cell's output, all in one field separated by spaces
+
+The spare flip-flops are in no scan chain, so they are absent from
+``str_top_scan.csv``. The decap (``DECAP_*``) and fill cells stand in both
+netlists as cells without signal pins, and the spare and tie cells with their
+tie nets.
+
+On run R10's base database, which is not signed off, ``flow/views.tcl``
+wrote 1,782 rows (1,287 spare and 495 tie cells) and the same scan order as
+run R9's: 109 flip-flops in chain 0, and 918 or 919 in each of chains 1 to 7.
+That run wrote the list before the field ``clock:`` took its colon. The
+corner sessions of ``make views`` were not run on run R10's databases.
 
 Running a revision
 ------------------

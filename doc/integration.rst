@@ -131,6 +131,60 @@ the crossings above (731 VDD and 704 VSS points, which ``make power-sources``
 writes from the power grid). The straps, their pitch and the feed points are the same
 in both revisions.
 
+Decoupling capacitance
+----------------------
+
+The block carries its own on-die decoupling. Every row outside the ECO area
+holds ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells in the sites that the
+logic leaves free, placed ahead of detailed routing so that the router works
+around their Metal1. Each free gap keeps 3 sites beside the cells at either
+end, and 8 free sites follow every 14 sites of decap, so that antenna diodes,
+repair buffers and the ECO's moved buffers find room beside the cells that
+need them. The later stages remove fill cells only, and the decap under a new
+or resized cell.
+
+.. list-table:: Decap of the final databases of run R10, which is not signed off
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - ECO revision
+   * - decap cells
+     - 87,003 (81,371 ``sg13g2_decap_8`` placed, less those removed for new cells)
+     - 86,989
+   * - decap area
+     - 1,071,467 um2
+     - 1,071,305 um2
+   * - capacitance, typical corner
+     - 2.978 nF
+     - 2.977 nF
+   * - least decap in a logic tile of 200 um
+     - 1,880 um2
+     - 1,880 um2
+   * - run
+     - R10
+     - R10 ECO
+
+The capacitance of each cell is taken from the kit's device models by an AC
+analysis in ngspice (``scripts/decap_cap.py``, which writes
+``doc/decap_cap.txt``): 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
+``sg13g2_decap_4`` at the typical corner, 1.20 V and 25 C.
+Run R10's sign-off power figure of 76.1 mW at 1.20 V and 120 MHz means that
+the block switches 0.440 nF in each cycle (P / (V^2 f)), so the decap holds
+6.8 times the charge that one cycle draws.
+
+A logic tile is a 200 um tile with at least a quarter of its area in rows and
+1,000 um2 of logic cells, and the spare check holds each such tile to at
+least 1,500 um2 of decap and the block to at least 1,000,000 um2. The least,
+1,880 um2, is in the tile at (600, 1200) um from the core origin, which holds
+the dense south rows of bank 0's channel. The decap stands in
+the same rows as the clock tree's buffers: the nearest decap cell is 7.7 um
+from a clock driver at the median and 45.4 um at most (``make
+report-decap``). The SRAMs' supply pins stand 27 to 31 um from the nearest
+decap, since no row enters an SRAM's keep-out (26.4 um at the sides, 5 um
+above and below), and 15,300 to 44,900 um2 of decap lies within 50 um of
+each SRAM's outline. The ECO area, kept free for the I/O ECO, has no decap.
+
 Clocks and resets
 -----------------
 
@@ -195,6 +249,86 @@ order, from the flop behind ``scan_in[k]`` to the one ahead of
 gives the tester's budgets. The chains and their order are the same in both
 revisions, since the ECO moves and sizes only port buffers and buffers ahead
 of them.
+
+Spare cells
+-----------
+
+The block holds 99 clusters of spare cells for a metal-only functional
+change. The clusters stand on a regular grid over every region that holds
+logic: the west column, the two bank channels, the corridor between the bank
+strips, the column beside the score SRAM, the control region above it and the
+south channel. Each region is cut into equal cells of at most 210 um a side,
+with a cluster at each centre, so every logic cell lies within about 150 um of
+a cluster. No cluster stands in an SRAM keep-out, a placement blockage or the
+ECO area.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Typical use
+   * - ``dff``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register bit with reset, a pipeline stage or a sticky flag
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a decode or enable term
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - a polarity fix
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - hold or load a register, a gain or field select
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a sign inversion or a bit compare
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a two-level decode or threshold term
+   * - ``buf``
+     - ``sg13g2_buf_8``
+     - 1
+     - a new long or heavily loaded net
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 4
+     - the ties of the cluster's inputs
+
+Each spare cell is named ``spare_<cluster>_<kind>_<n>``, with a two-digit
+cluster number, and the ties ``spare_<cluster>_tiehi_0`` and
+``spare_<cluster>_tielo_<n>``. Every logic input is tied low, and each
+flip-flop's ``RESET_B`` high, by a tie cell of the same cluster with at most
+8 loads. The outputs are left open. Each spare flip-flop's ``CLK`` hangs on
+the core clock tree as a sink, with its data, scan data and scan enable tied
+low, so that using it leaves the clock network as it is. The spare
+flip-flops are in no scan chain. Every spare and tie cell and every tie net
+is held with ``dont_touch``, and the spare check holds the whole plan on each
+final database.
+
+A metal-only change uses them as follows:
+
+1. Read the final database of the revision, and route globally from its wires
+   (``global_route -start_incremental``).
+2. Pick the cells of the nearest cluster (``str_top_spares.csv`` lists each
+   cell, its place and what each pin is tied to), release their hold
+   (``dont_touch``) and that of the tie nets that they leave.
+3. Disconnect the inputs that the change needs from their tie net, connect
+   them and the output to the functional nets, and remove the wires of every
+   net whose pins changed (``odb::dbWire_destroy``).
+4. Route the changed nets (``global_route -end_incremental``,
+   ``detailed_route``), repair antennas on them, and leave every cell, the
+   decap and the fill where they are.
+
+No cell moves, so the device layers stay as they are. A spare flip-flop used
+this way is clocked from the core tree but is not scan-testable.
 
 What differs in the ECO revision
 --------------------------------

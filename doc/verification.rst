@@ -244,3 +244,7 @@ Known limits
   ``check-scan``.
 - The testbench already has the twelve runs that the sign-off allows, so a new
   case must be added as a phase of an existing run.
+- No run drives the spare cells, whose outputs are open. The spare check
+  (``check-spares``) holds their ties, clocking, hold and places on each final
+  database instead, and fails on a copy with one cluster and one tile's decap
+  removed.

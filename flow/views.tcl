@@ -149,7 +149,7 @@ foreach name [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
         } elseif {[$iterm isOutputSignal]} {
             set tie [$net getName]
         } elseif {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set tie "clock [$net getName]"
+            set tie "clock:[$net getName]"
         } else {
             set driver [[[$net getFirstOutput] getInst] getMaster]
             set tie [dict get {sg13g2_tiehi 1 sg13g2_tielo 0} [$driver getName]]

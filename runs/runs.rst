@@ -185,6 +185,40 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,320
      - 2.727
      - :doc:`route_8`
+   * - T10
+     - uncommitted, before 5bb1fff
+     - clock tree, from release 1.0's scan database; stopped
+     -
+     -
+     -
+     -
+     -
+     - 59,320
+     - 2.727
+     - :doc:`route_10`
+   * - R10
+     - 571e834
+     - ``make signoff`` from a clean clone, resumed at the first repair
+       round [#r10]_; sign-off failed on clock-pin slew
+     - +0.049
+     - 0.0
+     - +0.052
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_10`
+   * - R11
+     - 472ec8d
+     - from run R10's detailed routing; did not complete [#r11]_
+     -
+     -
+     -
+     -
+     -
+     - 59,320
+     - 2.727
+     - :doc:`route_10`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -220,3 +254,11 @@ flow's own figures otherwise.
    ``make signoff-eco`` of f4ad687 on the same clone for the ECO, whose repair
    the ECO's faults on this base called for. The base diverged from run R7 at
    the clock tree stage, as the run record says.
+
+.. [#r10] ``make signoff`` of 5bb1fff stopped in the first repair round
+   (DPL-0036). ``make signoff`` of 571e834 went on from that round in the
+   same clone, keeping the stages before it, whose inputs are the same.
+   Hold is the worst of both modes at the fast corner.
+
+.. [#r11] Started from run R10's databases up to detailed routing on a second
+   clone of 2c81856, with 472ec8d pulled in before its route fix.

@@ -14,20 +14,39 @@ Release 1.0 is **signed off** in both revisions: `signoff run` gives
 SIGNOFF PASS on `signoff/str.toml` (the base revision) and on
 `signoff/str_eco.toml` (the I/O ECO revision, which moves the symbol bus to
 the north third of the east edge), with `signoff/pending` empty, and
-`signoff run ... --release` passes on both. The RTL is frozen and the outline
-is fixed at 3,311.52 x 1,655.64 um of core (3,321.12 x 1,670.76 um die,
-5,548,794 um2).
+`signoff run ... --release` passes on both. Its databases and the figures in
+the first table below come from run R9, one uninterrupted `make signoff` of
+commit 423a923 from a clean clone with an empty build folder, followed by
+`signoff run ... --release` and `make views` of each revision on the same
+clone (`runs/route_8.rst`). Release 1.0 stays buildable from that commit.
+The RTL is frozen and the outline is fixed at 3,311.52 x 1,655.64 um of core
+(3,321.12 x 1,670.76 um die, 5,548,794 um2).
 
-The release databases and every figure below come from run R9: one
-uninterrupted `make signoff` of commit 423a923 from a clean clone with an
-empty build folder, which built the base flow, then the ECO on the base's
-final database, and ran the whole sign-off and the project's checks on both
-revisions, followed by `signoff run ... --release` and `make views` of each
-revision on the same clone. No flow, constraint or sign-off file changed
-after 423a923 but `runs/signoff.csv`, the record that run R9 wrote. Run R8, the same `make signoff` of the commit before, also
-passed on both revisions; `runs/route_8.rst` gives both runs, and
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote in
+Release 1.1 is **not signed off**. It adds on-die decoupling capacitance and
+spare cells to both revisions, with the RTL, the outline, the pins and the
+constraints of release 1.0: 87,003 decap cells (1,071,467 um2, 2.978 nF at
+the typical corner) in the free row sites, placed ahead of detailed routing,
+and 99 clusters of 13 spare cells (1,287 cells, with 495 tie cells) on a
+210 um grid over every region that holds logic, for a metal-only functional
+change. `doc/integration.rst` describes both, and `doc/handoff.rst` the
+spare cell list of the views. The flow at this commit builds release 1.1.
+Run R10, `make signoff` of commit 571e834 on a clean clone (started on
+5bb1fff and resumed at the first repair round after a fix), missed on two
+counts, and the second table gives its figures:
+
+- The sign-off's clock check failed on six register clock pins at the
+  typical corner (243.67 ps against 150 ps), on one clock leaf that crosses
+  an SRAM strip. Commit 472ec8d buffers such leaves in the route fix.
+- The spare check failed on the 99 tie-high nets, whose hold the repair
+  rounds released. Commit 2c81856 keeps them held.
+
+Every other sign-off check passed on the base revision. Run R11, the same
+`make signoff` of the fixed commits from run R10's databases up to detailed
+routing, did not complete, so neither fix is proven by sign-off yet.
+`runs/route_10.rst` gives runs T10, R10 and R11, and compares run R10 with
 run R9.
+
+Release 1.0, run R9:
 
 | Target | Limit | Base revision | ECO revision | Source in run R9 |
 |---|---|---|---|---|
@@ -55,6 +74,23 @@ run R9.
 | DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
 | Scan shift and four-state reset | pass | 8 chains, 6,541 flops; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
 
+Release 1.1, run R10 (not signed off):
+
+| Target | Limit | Base revision | ECO revision | Source in run R10 |
+|---|---|---|---|---|
+| Setup slack, slow corner | at least 0 | +0.049 ns | @@E_SETUP@@ | sign-off |
+| Hold slack, both modes | at least 0 | +0.052 ns, fast corner | @@E_HOLD@@ | sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 243.67 ps on 6 of 6,739 pins, **missed** | @@E_SLEW@@ | sign-off |
+| Clock insertion delay | at most 3.0 ns | 2.592 ns | @@E_INS@@ | clock check |
+| Clock spread | at most 0.6 ns | 0.466 ns | @@E_SPREAD@@ | clock check |
+| Utilization, spares counted | 54 +/- 2% | 54.9% | @@E_UTIL@@ | floorplan check |
+| Spare clusters | whole, tied, held, within 150 um | 99 of 99 whole, farthest logic cell 142.6 um; 99 tie nets not held, **missed** | the same | spare check |
+| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 1,880 um2, 1,071,467 um2 | 1,880 um2, 1,071,305 um2 | spare check |
+| Cells added or moved by the ECO | under 4% | | @@E_SHARE@@ | share check |
+| Static IR drop | 3% per rail | 0.109% | @@E_IR@@ | sign-off |
+| Power, workload | | 76.1 mW | @@E_POWER@@ | sign-off |
+| DRC and LVS | clean | no marker, LVS 11 of 11 items | @@E_DECKS@@ | sign-off |
+
 ## Status
 
 Closed: the specification, interface description and integration notes, the
@@ -69,10 +105,23 @@ change on the base's final database with its own sign-off configuration,
 frozen table and share check, the project's own checks on both revisions,
 each with a planted fault that it catches, the hand-off views of both
 revisions (`make views`, `make views-eco`, see `doc/handoff.rst`), and
-release 1.0.
+release 1.0. For release 1.1: the spare cell stage, the decap stage and the
+later stages' handling of both, the spare check with its damaged copy, the
+decap cells' capacitance from the kit's models (`doc/decap_cap.txt`), the
+decap report and the spare cell list of the views.
 
 Open:
 
+- Release 1.1 is not signed off. Run R10 missed the clock-pin slew limit on
+  six registers and the spare check's hold of the tie-high nets; the fixes
+  (472ec8d, 2c81856) have not yet been through a complete run, and the
+  `--release` runs of release 1.1 were not made. A single uninterrupted
+  `make signoff` of the final commit is still to be run.
+- Each detailed routing pass after repair ran two antenna rounds in run
+  R10, and the repair rounds and the route fix took about twice as long as
+  in run R9 (see `runs/route_10.rst`).
+- Cells that repair upsizes beside locked neighbours can move far among the
+  decap: up to 96.7 um in run R10's first repair round.
 - The kit's extra DRC rules are not run (`extra_rules = false`); the tool
   leaves them out of a release of over 10,000 cells, and whole runs do the
   same.
@@ -116,8 +165,10 @@ then `make signoff-eco`). Every check runs whatever the others give, and the
 target fails if any of them failed. In run R9 the whole target took 9,816 s
 on 8 threads a stage: the base flow 4,551 s, most of it detailed routing
 and the repair rounds on the routed wires, the ECO 861 s, and each
-revision's sign-off with the project's checks about 40 minutes. The
-project's checks, each with a planted fault that it catches:
+revision's sign-off with the project's checks about 40 minutes. With decap
+in the rows, run R10's base flow took about 9,600 s on a shared machine
+(`runs/route_10.rst`). The project's checks, each with a planted fault that
+it catches:
 
 | Target | Check |
 |---|---|
@@ -127,17 +178,21 @@ project's checks, each with a planted fault that it catches:
 | `check-reset` | no control output unknown after either reset (RTL and final netlists) |
 | `check-latency` | both fixed latencies in simulation of the synthesized and the final netlists |
 | `check-sample-hold` | hold of the sample inputs at the fast corner |
+| `check-spares` | every spare cluster whole, in its place, tied, its outputs open and its flops out of the chains; every logic cell within 150 um of a cluster; decap in every logic tile and in total |
 | `check-eco-share` | cells that the ECO added, moved, resized or removed, under 4% of the base's |
 | `check-repair-guard-fails` | the repair rounds' guard finds the nets to route after a round that only resizes |
 
 Single stages are `make synth`, `floorplan`, `pdn`, `global_place`, `scan`,
-`place`, `cts`, `repair`, `global_route`, `route`, `route_repair` (both
+`spares`, `place`, `cts`, `repair`, `global_route`, `route`, `route_repair` (both
 rounds), `route_fix`, `final` and `gds` for the base, and `make eco` for the
 ECO revision. A stage runs again when the content of its inputs changes.
 `make views` and `make views-eco` write the hand-off views of each revision
 (see `doc/handoff.rst`), `make cases` regenerates the testbench cases from the
-reference model, and `make power-sources` the supply feed points of the
-IR-drop analysis. `doc/eco.rst` describes the ECO.
+reference model, `make power-sources` the supply feed points of the
+IR-drop analysis, and `make report-decap` the decap of a final database by
+tile and beside the clock tree and the SRAMs' supply pins.
+`python3 scripts/decap_cap.py` writes the decap cells' capacitance from the
+kit's device models to `doc/decap_cap.txt`. `doc/eco.rst` describes the ECO.
 
 | Folder | Contents |
 |---|---|

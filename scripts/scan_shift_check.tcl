@@ -16,10 +16,14 @@ set handle [open $netlist]
 set text [read $handle]
 close $handle
 set flops 0
+set spares 0
 set renamed {}
 set sdf {}
 foreach line [split $text \n] {
-    if {[regexp {^(\s*)(sg13g2_sdf\w+)\s+(\S+)\s+\((.*)$} $line -> indent master name ports]} {
+    # Leave the spare flops as they are, since they belong to no chain
+    if {[regexp {^\s*sg13g2_sdf\w+\s+spare_\S+\s+\(} $line]} {
+        incr spares
+    } elseif {[regexp {^(\s*)(sg13g2_sdf\w+)\s+(\S+)\s+\((.*)$} $line -> indent master name ports]} {
         set line "$indent$master scan_flop_$flops ($ports"
         append sdf "(CELL (CELLTYPE \"$master\") (INSTANCE scan_flop_$flops) (DELAY (ABSOLUTE (IOPATH (posedge CLK) Q (1.0) (1.0)))))\n"
         incr flops
@@ -36,7 +40,7 @@ close $handle
 set handle [open $work/flops.sdf w]
 puts $handle "(DELAYFILE\n(SDFVERSION \"3.0\")\n(DESIGN \"str_top\")\n(TIMESCALE 1ns)\n$sdf)"
 close $handle
-puts "scan_shift_check: $flops scan flops"
+puts "scan_shift_check: $flops scan flops, and $spares spare flops out of the chains"
 
 # Compile with the kit's cell and SRAM models
 set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -225,11 +225,66 @@ clusters whole and in place, every input tied, every output open, the spare
 flops out of the chains and on the clock tree, the farthest logic cell
 142.6 um from a cluster, and 1,880 um2 of decap in the least logic tile.
 
+The scan shift simulation flushed all eight chains of the base netlist, then
+failed on its count:
+
+.. code-block:: text
+
+   scan_shift: FAIL the chains hold 6541 flops of 6739
+
+It counted every scan flop of the netlist as one that the chains must hold,
+the 198 spare flops too. Commit cf84701 leaves the spare flops out of that
+count, and reports them apart. The check itself still wants every other
+scan flop in a chain, and the spare check holds that no spare is in one. The
+fixed check then passed on run R10's base netlist, run by hand outside
+``make signoff``, and the ECO revision's check in run R10's ``make signoff``
+ran with it.
+
 Run R11
 -------
 
 Run R11 is ``make signoff`` of 2c81856 on a second clone, started from run
 R10's databases up to detailed routing, whose inputs are unchanged. Commit
-472ec8d reached that clone before its route fix. It had finished its first
-repair round, with the same figures as run R10's, when this record was
-written, and it does not complete here: release 1.1 is not signed off.
+472ec8d reached that clone before its route fix. Its repair rounds gave the
+same figures as run R10's, and its route fix buffered the two leaves:
+
+.. code-block:: text
+
+   route_fix: clknet_5_28__leaf_clock_registers_8_net reaches 6 registers at 299 ps, buffered by clock_leaf_1
+   route_fix: clknet_5_31__leaf_clock_registers_8_net reaches 6 registers at 175 ps, buffered by clock_leaf_2
+   final: worst slack 0.049 ns, TNS 0.000 ns
+
+On its base final database the spare check passed (99 of 99 clusters, the
+tie-high nets held, least logic tile 1,880 um2). Run R11 stopped in the ECO's
+pin move, so neither revision of it was signed off, the clock-pin slew after
+the fix is not known, and release 1.1 is not signed off.
+
+Run R10's ECO
+-------------
+
+The ECO on run R10's base moved the 23 symbol port buffers and removed 14
+decap cells for them. Its sign-off gave the base's verdict, the clock-pin
+slew alone failing, with the frozen table passing (7 of 7). The share check
+and the ECO's floorplan check were run by hand on its databases:
+
+.. code-block:: text
+
+   eco_share: 0 cells added (0 antenna diodes), 23 moved, 1 resized, 0 removed, so 23 counted as moved
+   eco_share: PASS, 23 cells added or moved, 0.030% of the base's 77441 cells (0.032% of its 288402 instances with 70 fillers placed anew), limit 4.0%
+
+The ECO's scan, reset, sample hold and latency checks were still running in
+its ``make signoff`` when this record was written.
+
+.. figure:: images/route_10.png
+
+   Run R10, base revision.
+
+.. figure:: images/route_10_eco.png
+
+   Run R10, ECO revision, with the symbol pins in the north third of the east
+   edge (the pins are too small to show at this scale).
+
+.. figure:: images/route_10_marked.png
+
+   Run R10, base revision: spare clusters in green, decap in cyan, with the
+   wires hidden. The ECO area in the north-east stays empty.

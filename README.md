@@ -29,9 +29,13 @@ the typical corner) in the free row sites, placed ahead of detailed routing,
 and 99 clusters of 13 spare cells (1,287 cells, with 495 tie cells) on a
 210 um grid over every region that holds logic, for a metal-only functional
 change. `doc/integration.rst` describes both, and `doc/handoff.rst` the
-spare cell list of the views. The flow at this commit builds release 1.1.
-Run R10, `make signoff` of commit 571e834 on a clean clone (started on
-5bb1fff and resumed at the first repair round after a fix), missed on two
+spare cell list of the views. Besides the two new stages, the releases
+differ in the later stages' handling of them (fill cells removed alone, room
+made among decap for new and resized cells, the tie nets kept held), the
+route fix's buffering of slow clock leaves, the spare check and the decap
+report. The RTL, constraints and sign-off configuration are the same, and
+`make signoff` on this branch builds release 1.1. Run R10, `make signoff` of commit 571e834 on a clean clone (started on
+5bb1fff and resumed at the first repair round after a fix), missed on three
 counts, and the second table gives its figures:
 
 - The sign-off's clock check failed on six register clock pins at the
@@ -39,10 +43,16 @@ counts, and the second table gives its figures:
   an SRAM strip. Commit 472ec8d buffers such leaves in the route fix.
 - The spare check failed on the 99 tie-high nets, whose hold the repair
   rounds released. Commit 2c81856 keeps them held.
+- The scan shift simulation flushed every chain but counted the 198 spare
+  flops among the flops that the chains must hold. Commit cf84701 leaves
+  them out of the count, and the fixed check passed on run R10's base
+  netlist, run by hand.
 
-Every other sign-off check passed on the base revision. Run R11, the same
+Every other sign-off check passed on both revisions. Run R11, the same
 `make signoff` of the fixed commits from run R10's databases up to detailed
-routing, did not complete, so neither fix is proven by sign-off yet.
+routing, reached the ECO and did not complete, so no fix is proven by
+sign-off yet. Its route fix buffered the leaf that failed, and the spare
+check passed on its base final database.
 `runs/route_10.rst` gives runs T10, R10 and R11, and compares run R10 with
 run R9.
 
@@ -68,6 +78,7 @@ Release 1.0, run R9:
 | Utilization | 54 +/- 2% | 54.3% | 54.3% | floorplan check |
 | Die area | at most 5,549,000 um2 | 5,548,794 um2 | 5,548,794 um2 | sign-off goal |
 | Symbol pins | base: middle third, ECO: north third of the east edge | middle third | north third | floorplan check |
+| Clock tree and placement of the ECO | unchanged | | frozen 7 of 7 | sign-off |
 | Cells added or moved by the ECO | under 4% | | 31 of 75,426 cells, 0.041% (0 added, 23 moved, 23 resized, 8 of them in place, 0 removed) | share check |
 | Static IR drop | 3% per rail | 0.077% VDD, 0.064% VSS | 0.077% VDD, 0.064% VSS | sign-off |
 | Power, workload | | 71.4 mW | 71.5 mW | sign-off |
@@ -78,18 +89,21 @@ Release 1.1, run R10 (not signed off):
 
 | Target | Limit | Base revision | ECO revision | Source in run R10 |
 |---|---|---|---|---|
-| Setup slack, slow corner | at least 0 | +0.049 ns | @@E_SETUP@@ | sign-off |
-| Hold slack, both modes | at least 0 | +0.052 ns, fast corner | @@E_HOLD@@ | sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 243.67 ps on 6 of 6,739 pins, **missed** | @@E_SLEW@@ | sign-off |
-| Clock insertion delay | at most 3.0 ns | 2.592 ns | @@E_INS@@ | clock check |
-| Clock spread | at most 0.6 ns | 0.466 ns | @@E_SPREAD@@ | clock check |
-| Utilization, spares counted | 54 +/- 2% | 54.9% | @@E_UTIL@@ | floorplan check |
+| Setup slack, slow corner | at least 0 | +0.049 ns | +0.049 ns | sign-off |
+| Hold slack, both modes | at least 0 | +0.052 ns, fast corner | +0.052 ns | sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 243.67 ps on 6 of 6,739 pins, **missed** | the same, **missed** | sign-off |
+| Clock insertion delay | at most 3.0 ns | 2.592 ns | 2.592 ns | clock check |
+| Clock spread | at most 0.6 ns | 0.466 ns | 0.464 ns | clock check |
+| Utilization, spares counted | 54 +/- 2% | 54.9% | 54.9%, symbol pins in the north third, run by hand | floorplan check |
 | Spare clusters | whole, tied, held, within 150 um | 99 of 99 whole, farthest logic cell 142.6 um; 99 tie nets not held, **missed** | the same | spare check |
 | Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 1,880 um2, 1,071,467 um2 | 1,880 um2, 1,071,305 um2 | spare check |
-| Cells added or moved by the ECO | under 4% | | @@E_SHARE@@ | share check |
-| Static IR drop | 3% per rail | 0.109% | @@E_IR@@ | sign-off |
-| Power, workload | | 76.1 mW | @@E_POWER@@ | sign-off |
-| DRC and LVS | clean | no marker, LVS 11 of 11 items | @@E_DECKS@@ | sign-off |
+| Cells added or moved by the ECO | under 4% | | 23 of 77,441 cells, 0.030% (0 added, 23 moved, 1 resized in place, 0 removed), run by hand | share check |
+| Static IR drop | 3% per rail | 0.109% | 0.109% | sign-off |
+| Power, workload | | 76.1 mW | 76.2 mW | sign-off |
+| DRC and LVS | clean | no marker, LVS 11 of 11 items | no marker, LVS 11 of 11 items | sign-off |
+| Sample input hold, fast corner | at least 0 | +0.284 ns | not run before this record | sample hold check |
+| Scan shift and four-state reset | pass | 8 chains, 6,541 flops, after cf84701 and run by hand; reset passes on the final netlist | not run before this record | scan and reset checks |
+| Latencies | at most 8 and 7 cycles | 8, 7, 8 and loop 4 | not run before this record | latency check, synthesized and final netlists |
 
 ## Status
 
@@ -113,9 +127,9 @@ decap report and the spare cell list of the views.
 Open:
 
 - Release 1.1 is not signed off. Run R10 missed the clock-pin slew limit on
-  six registers and the spare check's hold of the tie-high nets; the fixes
-  (472ec8d, 2c81856) have not yet been through a complete run, and the
-  `--release` runs of release 1.1 were not made. A single uninterrupted
+  six registers, the spare check's hold of the tie-high nets and the scan
+  check's count; the flow fixes (472ec8d, 2c81856) have not yet been through
+  a complete run, and the `--release` runs of release 1.1 were not made. A single uninterrupted
   `make signoff` of the final commit is still to be run.
 - Each detailed routing pass after repair ran two antenna rounds in run
   R10, and the repair rounds and the route fix took about twice as long as
@@ -166,9 +180,9 @@ target fails if any of them failed. In run R9 the whole target took 9,816 s
 on 8 threads a stage: the base flow 4,551 s, most of it detailed routing
 and the repair rounds on the routed wires, the ECO 861 s, and each
 revision's sign-off with the project's checks about 40 minutes. With decap
-in the rows, run R10's base flow took about 9,600 s on a shared machine
-(`runs/route_10.rst`). The project's checks, each with a planted fault that
-it catches:
+in the rows, run R10's base flow took about 9,700 s on a shared machine,
+leaving out its stopped first repair round (`runs/route_10.rst`). The
+project's checks, each with a planted fault that it catches:
 
 | Target | Check |
 |---|---|

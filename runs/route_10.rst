@@ -272,8 +272,10 @@ and the ECO's floorplan check were run by hand on its databases:
    eco_share: 0 cells added (0 antenna diodes), 23 moved, 1 resized, 0 removed, so 23 counted as moved
    eco_share: PASS, 23 cells added or moved, 0.030% of the base's 77441 cells (0.032% of its 288402 instances with 70 fillers placed anew), limit 4.0%
 
-The ECO's scan, reset, sample hold and latency checks were still running in
-its ``make signoff`` when this record was written.
+In its ``make signoff``, the ECO's scan shift check (with the count of
+cf84701), reset check and sample hold check (+0.284 ns) passed. Its latency
+check and the checks after it were still running when this record was
+written.
 
 .. figure:: images/route_10.png
 

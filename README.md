@@ -101,8 +101,8 @@ Release 1.1, run R10 (not signed off):
 | Static IR drop | 3% per rail | 0.109% | 0.109% | sign-off |
 | Power, workload | | 76.1 mW | 76.2 mW | sign-off |
 | DRC and LVS | clean | no marker, LVS 11 of 11 items | no marker, LVS 11 of 11 items | sign-off |
-| Sample input hold, fast corner | at least 0 | +0.284 ns | not run before this record | sample hold check |
-| Scan shift and four-state reset | pass | 8 chains, 6,541 flops, after cf84701 and run by hand; reset passes on the final netlist | not run before this record | scan and reset checks |
+| Sample input hold, fast corner | at least 0 | +0.284 ns | +0.284 ns | sample hold check |
+| Scan shift and four-state reset | pass | 8 chains, 6,541 flops, after cf84701 and run by hand; reset passes on the final netlist | 8 chains, 6,541 flops (with the count of cf84701); reset passes on the ECO netlist | scan and reset checks |
 | Latencies | at most 8 and 7 cycles | 8, 7, 8 and loop 4 | not run before this record | latency check, synthesized and final netlists |
 
 ## Status
@@ -129,8 +129,10 @@ Open:
 - Release 1.1 is not signed off. Run R10 missed the clock-pin slew limit on
   six registers, the spare check's hold of the tie-high nets and the scan
   check's count; the flow fixes (472ec8d, 2c81856) have not yet been through
-  a complete run, and the `--release` runs of release 1.1 were not made. A single uninterrupted
-  `make signoff` of the final commit is still to be run.
+  a complete run, and the `--release` runs of release 1.1 were not made.
+  A single uninterrupted `make signoff` of the final commit is still to be
+  run. `runs/signoff.csv` stays run R9's record, and the corner sessions of
+  `make views` were not run on release 1.1.
 - Each detailed routing pass after repair ran two antenna rounds in run
   R10, and the repair rounds and the route fix took about twice as long as
   in run R9 (see `runs/route_10.rst`).
@@ -169,8 +171,8 @@ signoff/str_eco.toml --only lock,design`), the four-state reset simulation
 and its planted fault, the flow through placement with its stop conditions
 and their planted faults, the floorplan check on the placed design and on a
 damaged copy, and `signoff run --early` on the placed database. A run of
-`.ci/run` on a clean clone of commit 423a923, with `CI=true` and an empty
-`HOME`, passed in 533 s.
+`.ci/run` on a clean clone of commit 5529780, with `CI=true` and an empty
+`HOME`, passed in 507 s.
 
 `make signoff` builds both revisions from a clean checkout to the GDS (the
 base flow, then the ECO on the base's final database) and then runs the

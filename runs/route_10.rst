@@ -255,9 +255,10 @@ same figures as run R10's, and its route fix buffered the two leaves:
    final: worst slack 0.049 ns, TNS 0.000 ns
 
 On its base final database the spare check passed (99 of 99 clusters, the
-tie-high nets held, least logic tile 1,880 um2). Run R11 stopped in the ECO's
-pin move, so neither revision of it was signed off, the clock-pin slew after
-the fix is not known, and release 1.1 is not signed off.
+tie-high nets held, least logic tile 1,880 um2). Run R11 was in the ECO's
+repair stage when this record was written and went no further, so neither
+revision of it was signed off, the clock-pin slew after the fix is not known,
+and release 1.1 is not signed off.
 
 Run R10's ECO
 -------------

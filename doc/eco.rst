@@ -96,7 +96,7 @@ The base keeps decap in its rows from release 1.1 on, and both stages keep it.
 They remove the fill cells only, and a moved or resized cell that overlaps
 another goes to the nearest place among decap, whose decap is removed
 (``flow/decap_room.tcl``). The rows are filled again with fill cells alone.
-On run R10's base, the pin move placed its 23 buffers up to 4.8 um from the
+On the base of runs R10 and R12, the pin move placed its 23 buffers up to 4.8 um from the
 driver and removed 14 decap cells for them, and the repair stage resized one
 cell in place and removed none. The spare cells stay held through both
 stages, and no spare is used.

@@ -143,18 +143,19 @@ repair buffers and the ECO's moved buffers find room beside the cells that
 need them. The later stages remove fill cells only, and the decap under a new
 or resized cell.
 
-.. list-table:: Decap of the final databases of run R10, which is not signed off
+.. list-table:: Decap of the final databases of run R12, release 1.1
    :header-rows: 1
 
    * - Figure
      - Base revision
      - ECO revision
    * - decap cells
-     - 87,003 (81,371 ``sg13g2_decap_8`` placed, less those removed for new cells)
-     - 86,989
+     - 86,999 (87,685 placed ahead of detailed routing, less those removed
+       for new and resized cells)
+     - 86,985
    * - decap area
-     - 1,071,467 um2
-     - 1,071,305 um2
+     - 1,071,416 um2
+     - 1,071,254 um2
    * - capacitance, typical corner
      - 2.978 nF
      - 2.977 nF
@@ -162,14 +163,14 @@ or resized cell.
      - 1,880 um2
      - 1,880 um2
    * - run
-     - R10
-     - R10 ECO
+     - R12
+     - R12 ECO
 
 The capacitance of each cell is taken from the kit's device models by an AC
 analysis in ngspice (``scripts/decap_cap.py``, which writes
 ``doc/decap_cap.txt``): 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
 ``sg13g2_decap_4`` at the typical corner, 1.20 V and 25 C.
-Run R10's sign-off power figure of 76.1 mW at 1.20 V and 120 MHz means that
+Run R12's base sign-off power figure of 76.1 mW at 1.20 V and 120 MHz means that
 the block switches 0.440 nF in each cycle (P / (V^2 f)), so the decap holds
 6.8 times the charge that one cycle draws.
 

@@ -182,8 +182,11 @@ against 0.106 ns in run R9, and the spread is the same.
 
 The worst setup path is ``u_score.square_im[2]`` to
 ``u_score.sram_wdata[27]`` at +0.049 ns, through the score unit's squaring
-adder. Its largest stage is ``u_score.cell_7999`` (``sg13g2_nand2_2``), which
-drives 149 fF at a 0.73 ns edge. The lane 2 power comparison of run R9 comes
+adder. Its largest stage is ``u_score.cell_8166`` (``sg13g2_xor2_1``), which
+takes 1.53 ns to drive 142 fF of wire to the write data register 291 um
+south; an earlier version of this record named ``u_score.cell_7999``
+(``sg13g2_nand2_2``, 0.66 ns into 149 fF) instead. ``runs/route_12.rst``
+breaks the path down. The lane 2 power comparison of run R9 comes
 next at +0.180 ns. Both revisions' excerpts are in ``runs/reports/r10/``.
 
 Sign-off of run R10 and its fixes
@@ -256,9 +259,12 @@ same figures as run R10's, and its route fix buffered the two leaves:
 
 On its base final database the spare check passed (99 of 99 clusters, the
 tie-high nets held, least logic tile 1,880 um2). Run R11 was in the ECO's
-repair stage when this record was written and went no further, so neither
-revision of it was signed off, the clock-pin slew after the fix is not known,
-and release 1.1 is not signed off.
+repair stage when this record was written. Its ECO was later completed,
+and the sign-off of both revisions was run by hand on its databases, without
+``--record``: every check passed but ``record``, which compared the figures
+with run R9's record (cell area and power grew with the new cells), and the
+clock-pin slew was 121.98 ps. Run R12, the clean ``make signoff`` of release
+1.1, wrote the same databases (``runs/route_12.rst``).
 
 Run R10's ECO
 -------------

@@ -210,15 +210,28 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - :doc:`route_10`
    * - R11
      - 472ec8d
-     - from run R10's detailed routing; did not complete [#r11]_
-     -
-     -
-     -
-     -
-     -
+     - from run R10's detailed routing, both revisions; sign-off by hand
+       without ``--record`` [#r11]_
+     - +0.049
+     - 0.0
+     - +0.052
+     - 0
+     - 0
      - 59,320
      - 2.727
      - :doc:`route_10`
+   * - R12
+     - ca8018f
+     - ``make signoff`` from a clean clone, both revisions; release 1.1
+       [#r12]_
+     - +0.049
+     - 0.0
+     - +0.052
+     - 0
+     - 0
+     - 59,320
+     - 2.727
+     - :doc:`route_12`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -262,3 +275,7 @@ flow's own figures otherwise.
 
 .. [#r11] Started from run R10's databases up to detailed routing on a second
    clone of 2c81856, with 472ec8d pulled in before its route fix.
+
+.. [#r12] Every check passed on both revisions, and the target ended with
+   exit status 2 on the share check's planted fault, which 395351e fixes.
+   Hold is the worst of both modes at the fast corner.

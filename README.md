@@ -8,55 +8,86 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Routed layout of the base revision, run R9](runs/images/route_9.png)
+![Routed layout of the base revision of release 1.1, run R12](runs/images/route_12.png)
 
-Release 1.0 is **signed off** in both revisions: `signoff run` gives
+Release 1.1 is **signed off** in both revisions: `signoff run` gives
 SIGNOFF PASS on `signoff/str.toml` (the base revision) and on
 `signoff/str_eco.toml` (the I/O ECO revision, which moves the symbol bus to
 the north third of the east edge), with `signoff/pending` empty, and
-`signoff run ... --release` passes on both. Its databases and the figures in
-the first table below come from run R9, one uninterrupted `make signoff` of
-commit 423a923 from a clean clone with an empty build folder, followed by
-`signoff run ... --release` and `make views` of each revision on the same
-clone (`runs/route_8.rst`). Release 1.0 stays buildable from that commit.
-The RTL is frozen and the outline is fixed at 3,311.52 x 1,655.64 um of core
-(3,321.12 x 1,670.76 um die, 5,548,794 um2).
+`signoff run ... --release` passes on both (29 and 30 checks passed, each record check
+comparing 16 figures). Its databases and
+the figures in the first table below come from run R12, one uninterrupted
+`make signoff` of commit ca8018f from a clean clone with an empty build
+folder at 8 threads a stage, followed by `signoff run ... --release`,
+`make views` and `make views-eco` on the same clone (`runs/route_12.rst`).
+`runs/signoff.csv` is run R12's record. The RTL is frozen and the outline is
+fixed at 3,311.52 x 1,655.64 um of core (3,321.12 x 1,670.76 um die,
+5,548,794 um2).
 
-Release 1.1 is **not signed off**. It adds on-die decoupling capacitance and
-spare cells to both revisions, with the RTL, the outline, the pins and the
-constraints of release 1.0: 87,003 decap cells (1,071,467 um2, 2.978 nF at
-the typical corner) in the free row sites, placed ahead of detailed routing,
-and 99 clusters of 13 spare cells (1,287 cells, with 495 tie cells) on a
-210 um grid over every region that holds logic, for a metal-only functional
-change. `doc/integration.rst` describes both, and `doc/handoff.rst` the
-spare cell list of the views. Besides the two new stages, the releases
-differ in the later stages' handling of them (fill cells removed alone, room
-made among decap for new and resized cells, the tie nets kept held), the
-route fix's buffering of slow clock leaves, the spare check and the decap
-report. The RTL, constraints and sign-off configuration are the same, and
-`make signoff` on this branch builds release 1.1. Run R10, `make signoff` of commit 571e834 on a clean clone (started on
-5bb1fff and resumed at the first repair round after a fix), missed on three
-counts, and the second table gives its figures:
+Run R12's `make signoff` built both revisions, and both sign-offs and every
+project check passed on them, but the target ended with exit status 2: the
+planted fault of the ECO share check could not move the FIRM spare cells
+(ODB-0359) and stopped. Commit 395351e leaves fixed cells out of that
+planted fault, and the check then failed on its damaged copy, as it must, on
+run R12's databases.
+The whole target has not been run again since that fix.
 
-- The sign-off's clock check failed on six register clock pins at the
-  typical corner (243.67 ps against 150 ps), on one clock leaf that crosses
-  an SRAM strip. Commit 472ec8d buffers such leaves in the route fix.
-- The spare check failed on the 99 tie-high nets, whose hold the repair
-  rounds released. Commit 2c81856 keeps them held.
-- The scan shift simulation flushed every chain but counted the 198 spare
-  flops among the flops that the chains must hold. Commit cf84701 leaves
-  them out of the count, and the fixed check passed on run R10's base
-  netlist, run by hand.
+Release 1.1 adds on-die decoupling capacitance and spare cells to both
+revisions of release 1.0, with the same RTL, outline, pins, constraints and
+sign-off configuration:
 
-Every other sign-off check passed on both revisions. Run R11, the same
-`make signoff` of the fixed commits from run R10's databases up to detailed
-routing, reached the ECO and did not complete, so no fix is proven by
-sign-off yet. Its route fix buffered the leaf that failed, and the spare
-check passed on its base final database.
-`runs/route_10.rst` gives runs T10, R10 and R11, and compares run R10 with
-run R9.
+- 86,999 decap cells (`sg13g2_decap_8` and `sg13g2_decap_4`, 1,071,416 um2,
+  2.978 nF at the typical corner from the kit's device models) in the free
+  row sites of every logic region, placed ahead of detailed routing, with a
+  stated reserve of free sites for antenna diodes, repair and the ECO;
+- 99 clusters of 13 spare cells (1,287 cells, with 495 tie cells, 1.75% of
+  the logic cells) on a 210 um grid over every region that holds logic, for
+  a metal-only functional change, held with `dont_touch`, out of the scan
+  chains and with their flops on the core clock tree;
+- the later stages remove fill cells only, make room among the decap for
+  new and resized cells, keep the tie nets held, and the route fix buffers
+  clock leaves whose register clock pins see slow edges;
+- the spare check and its damaged copy, the decap report, and the spare
+  cell list in the views.
 
-Release 1.0, run R9:
+`doc/integration.rst` describes decap and spares, and `doc/handoff.rst` the
+spare cell list and how a metal-only ECO uses the spares. Release 1.0
+(commit 423a923, run R9, `runs/route_8.rst`) stays buildable from that
+commit; its second table below is kept for comparison.
+
+Release 1.1, run R12:
+
+| Target | Limit | Base revision | ECO revision | Source in run R12 |
+|---|---|---|---|---|
+| Search pass at the slowest step | at most 28,000 cycles | 27,344 | 27,344 | sign-off bench |
+| Window-to-output latency | at most 8 cycles | 8, 7, 8 (track2, track4, track_below2) | 8, 7, 8 | latency check, synthesized and final netlists |
+| Error-to-NCO latency | at most 7 cycles | 4 | 4 | latency check, synthesized and final netlists |
+| Line and branch coverage | at least 90% | 98.8% and 97.7% | 98.8% and 97.7% | sign-off |
+| Mutants caught | at least 85% of all, 70% of control | 93.3% and 95% (survivors 0, 3, 103) | 93.3% and 95% | sign-off |
+| Cells | about 59,000 planned | 59,320 logic cells synthesized; 77,443 placed (fill and decap left out) | the same | synthesis, share check |
+| Setup slack, slow corner | at least 0 | +0.049 ns | +0.049 ns | sign-off |
+| Symbol outputs, setup | at least 0 at the budget | +1.158 ns at 3.3 ns | +0.314 ns at 4.0 ns | sign-off, slow corner |
+| Sample inputs, setup | at least 0 at the budget | in the setup row (all paths) | +1.355 ns at 4.2 ns | sign-off; the ECO's final stage |
+| Hold slack, both modes | at least 0 | +0.052 ns, fast corner | +0.052 ns | sign-off |
+| Sample input hold, fast corner | at least 0 | +0.284 ns | +0.284 ns | sample hold check |
+| Slew, capacitance, fan-out | the kit's limits | 0 pins over | 0 pins over | sign-off, every corner and mode |
+| Clock-pin slew, typical corner | at most 150 ps | 121.98 ps | 121.98 ps | sign-off |
+| Clock insertion delay | at most 3.0 ns | 2.592 ns | 2.592 ns | clock check |
+| Clock spread | at most 0.6 ns | 0.466 ns | 0.464 ns | clock check |
+| Clock tree and placement of the ECO | unchanged | | frozen 7 of 7 | sign-off |
+| Utilization, spares counted | 54 +/- 2% | 54.9% | 54.9% | floorplan check |
+| Die area | at most 5,549,000 um2 | 5,548,794 um2 | 5,548,794 um2 | sign-off goal |
+| Symbol pins | base: middle third, ECO: north third of the east edge | middle third | north third | floorplan check |
+| Spare clusters | whole, tied, held, within 150 um of all logic | 99 of 99, farthest logic cell 142.6 um | the same | spare check |
+| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 1,880 um2, 1,071,416 um2 | 1,880 um2, 1,071,254 um2 | spare check |
+| Decap against switched capacitance | | 2.978 nF, 6.8 times 0.440 nF a cycle | 2.977 nF, 6.8 times | decap report |
+| Cells added or moved by the ECO | under 4% | | 23 of 77,443 cells, 0.030% (0 added, 23 moved, 1 resized in place, 0 removed) | share check |
+| Static IR drop | 3% per rail | 0.109% VSS, 0.098% VDD | the same | sign-off |
+| Power, workload | | 76.1 mW | 76.2 mW | sign-off |
+| DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
+| Scan shift and four-state reset | pass | 8 chains, 6,541 flops, 198 spare flops out of them; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
+
+Release 1.0, run R9 (commit 423a923):
 
 | Target | Limit | Base revision | ECO revision | Source in run R9 |
 |---|---|---|---|---|
@@ -85,26 +116,6 @@ Release 1.0, run R9:
 | DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
 | Scan shift and four-state reset | pass | 8 chains, 6,541 flops; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
 
-Release 1.1, run R10 (not signed off):
-
-| Target | Limit | Base revision | ECO revision | Source in run R10 |
-|---|---|---|---|---|
-| Setup slack, slow corner | at least 0 | +0.049 ns | +0.049 ns | sign-off |
-| Hold slack, both modes | at least 0 | +0.052 ns, fast corner | +0.052 ns | sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 243.67 ps on 6 of 6,739 pins, **missed** | the same, **missed** | sign-off |
-| Clock insertion delay | at most 3.0 ns | 2.592 ns | 2.592 ns | clock check |
-| Clock spread | at most 0.6 ns | 0.466 ns | 0.464 ns | clock check |
-| Utilization, spares counted | 54 +/- 2% | 54.9% | 54.9%, symbol pins in the north third, run by hand | floorplan check |
-| Spare clusters | whole, tied, held, within 150 um | 99 of 99 whole, farthest logic cell 142.6 um; 99 tie nets not held, **missed** | the same | spare check |
-| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 1,880 um2, 1,071,467 um2 | 1,880 um2, 1,071,305 um2 | spare check |
-| Cells added or moved by the ECO | under 4% | | 23 of 77,441 cells, 0.030% (0 added, 23 moved, 1 resized in place, 0 removed), run by hand | share check |
-| Static IR drop | 3% per rail | 0.109% | 0.109% | sign-off |
-| Power, workload | | 76.1 mW | 76.2 mW | sign-off |
-| DRC and LVS | clean | no marker, LVS 11 of 11 items | no marker, LVS 11 of 11 items | sign-off |
-| Sample input hold, fast corner | at least 0 | +0.284 ns | +0.284 ns | sample hold check |
-| Scan shift and four-state reset | pass | 8 chains, 6,541 flops, after cf84701 and run by hand; reset passes on the final netlist | 8 chains, 6,541 flops (with the count of cf84701); reset passes on the ECO netlist | scan and reset checks |
-| Latencies | at most 8 and 7 cycles | 8, 7, 8 and loop 4 | not run before this record | latency check, synthesized and final netlists |
-
 ## Status
 
 Closed: the specification, interface description and integration notes, the
@@ -119,25 +130,28 @@ change on the base's final database with its own sign-off configuration,
 frozen table and share check, the project's own checks on both revisions,
 each with a planted fault that it catches, the hand-off views of both
 revisions (`make views`, `make views-eco`, see `doc/handoff.rst`), and
-release 1.0. For release 1.1: the spare cell stage, the decap stage and the
-later stages' handling of both, the spare check with its damaged copy, the
-decap cells' capacitance from the kit's models (`doc/decap_cap.txt`), the
-decap report and the spare cell list of the views.
+releases 1.0 and 1.1. Release 1.1 added the spare cell stage, the decap
+stage and the later stages' handling of both, the spare check with its
+damaged copy, the decap cells' capacitance from the kit's models
+(`doc/decap_cap.txt`), the decap report and the spare cell list of the
+views, all signed off in run R12.
 
 Open:
 
-- Release 1.1 is not signed off. Run R10 missed the clock-pin slew limit on
-  six registers, the spare check's hold of the tie-high nets and the scan
-  check's count; the flow fixes (472ec8d, 2c81856) have not yet been through
-  a complete run, and the `--release` runs of release 1.1 were not made.
-  A single uninterrupted `make signoff` of the final commit is still to be
-  run. `runs/signoff.csv` stays run R9's record, and the corner sessions of
-  `make views` were not run on release 1.1.
-- Each detailed routing pass after repair ran two antenna rounds in run
-  R10, and the repair rounds and the route fix took about twice as long as
-  in run R9 (see `runs/route_10.rst`).
+- Run R12's `make signoff` ended with exit status 2 on the share check's
+  planted fault (ODB-0359 on a FIRM spare cell), after every other check had
+  passed; 395351e fixes the planted fault, and it was run alone on run R12's
+  databases.
+  The whole target's exit status 0 is not shown on release 1.1.
+- The decap slows routing: each detailed routing pass after repair runs its
+  antenna rounds over the decap, and in run R12 the base flow took 7,767 s
+  against run R9's 4,551 s (`runs/route_12.rst`).
 - Cells that repair upsizes beside locked neighbours can move far among the
-  decap: up to 96.7 um in run R10's first repair round.
+  decap: up to 96.7 um in the first repair round of runs R10 and R12.
+- The worst setup path (+0.049 ns) is the score unit's squaring adder, whose
+  last XOR drives a 291 um wire to the write data register beside the score
+  SRAM; the first repair round's clock trim buffers also delay its launch
+  register.
 - The kit's extra DRC rules are not run (`extra_rules = false`); the tool
   leaves them out of a release of over 10,000 cells, and whole runs do the
   same.
@@ -146,16 +160,20 @@ Open:
 - The sign-off's gate-level and equivalence checks compare functional mode
   only (`scan_en` and `test_mode` at 0); scan is covered by the project's
   shift simulation.
-- Exact repeat of the flow is shown once. Runs R7, R7C and R8 diverged
+- Exact repeat of the flow is shown at 8 threads only. Run R12 (clean)
+  wrote the same synthesized netlist and placed, tree and routed databases,
+  byte for byte, as run R10, and the same databases from the first repair
+  round to both revisions' final databases and netlists as run R11 (resumed
+  from run R10's detailed routing); their GDS files differ in bytes and were
+  not compared further. Sign-off run by hand on run R11's databases gave the
+  same figures as run R12's. For release 1.0: runs R7, R7C and R8 diverged
   after the clock tree stage, because it named the buffers that split clock
   nets in the order of their memory addresses; commit 423a923 orders them by
   name. A second run of run R9's base flow from the tree stage wrote
   byte-identical databases at every stage up to the final one, and runs R7,
   R8 and R9 wrote the same synthesized netlist and placed database.
   The ECO stages on that second base wrote the same ECO database, netlist
-  and DEF as run R9's, byte for byte. Repeat is shown at 8 threads only, and
-  the sign-off was not run a second time on the same databases (see
-  `runs/route_8.rst`).
+  and DEF as run R9's, byte for byte (see `runs/route_8.rst`).
 
 ## Building and testing
 
@@ -178,12 +196,11 @@ damaged copy, and `signoff run --early` on the placed database. A run of
 base flow, then the ECO on the base's final database) and then runs the
 whole sign-off and the project's own checks on each (`make signoff-base`,
 then `make signoff-eco`). Every check runs whatever the others give, and the
-target fails if any of them failed. In run R9 the whole target took 9,816 s
-on 8 threads a stage: the base flow 4,551 s, most of it detailed routing
-and the repair rounds on the routed wires, the ECO 861 s, and each
-revision's sign-off with the project's checks about 40 minutes. With decap
-in the rows, run R10's base flow took about 9,700 s on a shared machine,
-leaving out its stopped first repair round (`runs/route_10.rst`). The
+target fails if any of them failed. In run R12 (release 1.1) the whole
+target took 13,519 s on 8 threads a stage: the base flow 7,767 s, most of it
+detailed routing and the repair rounds on the routed wires among the decap,
+the ECO 1,216 s, and each revision's sign-off with the project's checks about
+38 minutes. Run R9 (release 1.0, no decap) took 9,816 s. The
 project's checks, each with a planted fault that it catches:
 
 | Target | Check |

@@ -333,9 +333,12 @@ the same clone: the share check failed on the copy, as it must.
    move_cells: 3782 of 75648 movable cells moved one site east, 1782 fixed cells left in place
    eco_share: FAIL 3804 cells added or moved, 4.912% of the base's 77443 cells (1.343% of its 288402 instances with 70 fillers placed anew), limit 4.0%
 
-The whole ``make signoff`` target was not run again with that fix, so the
-target's exit status of 0 is not shown on release 1.1; the databases,
-both sign-offs and every other check are the ones above.
+``make signoff-eco`` of 395351e then ran again on the same clone and
+databases: SIGNOFF PASS (29 passed) and every project check of the ECO
+revision, the share check's planted fault included, with exit status 0 in
+1,950 s (``runs/reports/r12/signoff_eco_rerun.txt``). ``make signoff-base``
+had ended without a failure in run R12. The whole ``make signoff`` target
+has not ended with exit status 0 in a single run on release 1.1.
 
 .. figure:: images/route_12.png
 

@@ -29,8 +29,10 @@ project check passed on them, but the target ended with exit status 2: the
 planted fault of the ECO share check could not move the FIRM spare cells
 (ODB-0359) and stopped. Commit 395351e leaves fixed cells out of that
 planted fault, and the check then failed on its damaged copy, as it must, on
-run R12's databases.
-The whole target has not been run again since that fix.
+run R12's databases. `make signoff-eco` of 395351e then ran again on the
+same clone and databases and ended with exit status 0 in 1,950 s (SIGNOFF
+PASS, 29 passed, and every project check, the share check's planted fault
+included); `make signoff-base` had ended without a failure in run R12.
 
 Release 1.1 adds on-die decoupling capacitance and spare cells to both
 revisions of release 1.0, with the same RTL, outline, pins, constraints and
@@ -141,8 +143,9 @@ Open:
 - Run R12's `make signoff` ended with exit status 2 on the share check's
   planted fault (ODB-0359 on a FIRM spare cell), after every other check had
   passed; 395351e fixes the planted fault, and it was run alone on run R12's
-  databases.
-  The whole target's exit status 0 is not shown on release 1.1.
+  databases, and `make signoff-eco` then passed with exit status 0. The
+  whole `make signoff` target has not ended with exit status 0 in one run
+  on release 1.1.
 - The decap slows routing: each detailed routing pass after repair runs its
   antenna rounds over the decap, and in run R12 the base flow took 7,767 s
   against run R9's 4,551 s (`runs/route_12.rst`).
@@ -189,8 +192,8 @@ signoff/str_eco.toml --only lock,design`), the four-state reset simulation
 and its planted fault, the flow through placement with its stop conditions
 and their planted faults, the floorplan check on the placed design and on a
 damaged copy, and `signoff run --early` on the placed database. A run of
-`.ci/run` on a clean clone of commit 5529780, with `CI=true` and an empty
-`HOME`, passed in 507 s.
+`.ci/run` on a clean clone of commit 8a74cdf, with `CI=true` and an empty
+`HOME`, passed in 500 s.
 
 `make signoff` builds both revisions from a clean checkout to the GDS (the
 base flow, then the ECO on the base's final database) and then runs the

@@ -162,19 +162,19 @@ kind. Addresses are byte addresses whose two low bits are ignored. Write
 strobes are honoured byte by byte. The slave accepts a write address and write
 data in either order, or together.
 
-An access is in progress from its last handshake until its response valid
-rises. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
-an access is in progress, while either domain is in reset, and while the
-core's reset notice is high. ``s_axi_awready`` and ``s_axi_wready`` are also
-low while a write response waits, and ``s_axi_arready`` while read data waits.
-The slave never raises ``s_axi_arready`` in a cycle in which a write could
-complete (both write channels, or the one that a half-received write still
-needs, ready), so a read and the last handshake of a write never fall on one
-edge. While it waits, the slave keeps the readies of one kind high, at first
-those of writes. A valid of the other kind that is presented alone turns the
-readies over at the next edge, and when both kinds are presented they take
-turns. A read is accepted and answered while a write waits for its address or
-its data.
+An access is in progress from its last handshake until the ``axi_clk`` edge
+after the one at which its response valid rises. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low while an access is in progress,
+while either domain is in reset, and while the core's reset notice is high.
+``s_axi_awready`` and ``s_axi_wready`` are also low while a write response
+waits, and ``s_axi_arready`` while read data waits. The slave never raises
+``s_axi_arready`` in a cycle in which a write could complete (both write
+channels, or the one that a half-received write still needs, ready), so a read
+and the last handshake of a write never fall on one edge. While it waits, the
+slave keeps the readies of one kind high, at first those of writes. A valid of
+the other kind that is presented alone turns the readies over at the next
+edge, and when both kinds are presented they take turns. A read is accepted
+and answered while a write waits for its address or its data.
 
 ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are 0 while their valid is
 low. All AXI outputs and ``irq`` change on rising ``axi_clk`` edges only,
@@ -409,9 +409,11 @@ on ``axi_clk``. It is 0 while the ``axi_clk`` domain is in reset.
 Starting and ending a sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A start that is taken clears ``DONE``, ``STOPPED``, ``BEST`` and
-``RUNNER_UP``. ``BEST`` then follows the entries as they are written, and
-``RUNNER_UP`` is final once ``DONE`` is set. When a start is taken, the bank
+A start that is taken clears ``DONE``, ``STOPPED``, ``BEST``,
+``BEST_SCORE``, ``RUNNER_UP`` and ``RUNNER_UP_SCORE``. ``BEST`` and
+``BEST_SCORE`` then follow the entries as they are written, ``RUNNER_UP`` and
+``RUNNER_UP_SCORE`` are final once ``DONE`` is set, and ``BEST_STEP`` keeps
+the last sweep's step until the sweep ends. When a start is taken, the bank
 shows ``SWEEP`` one cycle before ``BUSY`` rises, and ``START_PENDING`` is
 still set in that cycle. A start that is refused at the take (a replay length
 above the bank's captured length) leaves the bank in ``SWEEP`` for one more

@@ -615,7 +615,7 @@ holds two interpolants, no interpolant is dropped and the latency never
 exceeds 8 cycles, whatever the input. This matters with a sample in every
 cycle at 2 samples a symbol: while the loop pulls in with the step below 1,
 double windows can follow each other with no empty window between them, and
-in lock the timing point lies on the window edge. Input below 2 samples a
+in lock the timing point can lie on the window edge. Input below 2 samples a
 symbol needs idle cycles, because the output can carry at most one
 interpolant a cycle. Without them the NCO keeps moving second interpolants
 and the loop cannot follow the symbol rate.

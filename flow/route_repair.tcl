@@ -111,13 +111,85 @@ proc clock_leaves {} {
     return $leaves
 }
 
+# Lower the late clock branches on the routed wires
+# The tree stage balances on global routes, which read the trunk's and the SRAM strips' clock wires at a
+# half to a third of their extracted capacitance (run R13: clknet_0_u_bank1.gated_clk 74 fF estimated, 200 fF
+# extracted). A branch that the tree stage delayed as early can then come out latest, over the 3.0 ns that
+# the specification allows. Each sink later than the ceiling gets back the delay of the tree stage's and
+# earlier rounds' delay buffers on its path, from the leaf up, until it lies within the ceiling.
+set clock_ceiling 2.85
+
+# Return the clock tree drivers from a sink's clock pin up to the clock port, leaf first
+proc tree_drivers {iterm} {
+    set drivers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend drivers $inst
+        set input [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $drivers
+}
+proc lower_late_branches {ceiling} {
+    sta::worst_slack_cmd max
+    set sinks {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]] {
+        if {[string match *lgcp* [get_name [[$pin instance] liberty_cell]]]} continue
+        set time [arrival $pin]
+        if {$time eq "" || $time <= $ceiling} continue
+        lappend sinks [list $time [sta::sta_to_db_pin $pin]]
+    }
+    set removed {}
+    set short 0
+    foreach sink [lsort -real -decreasing -index 0 $sinks] {
+        lassign $sink time iterm
+        set need [expr {$time - $ceiling}]
+        set candidates {}
+        foreach inst [tree_drivers $iterm] {
+            if {![string match clock_delay_* [$inst getName]] && ![string match clock_trim_* [$inst getName]]} continue
+            set delay [expr {[arrival [get_pins [[$inst findITerm X] getName /]]] - [arrival [get_pins [[$inst findITerm A] getName /]]]}]
+            if {[dict exists $removed [$inst getName]]} {
+                set need [expr {$need - $delay}]
+            } else {
+                lappend candidates [list [$inst getName] $delay]
+            }
+        }
+        foreach candidate $candidates {
+            if {$need <= 0} break
+            lassign $candidate name delay
+            dict set removed $name $delay
+            set need [expr {$need - $delay}]
+        }
+        if {$need > 0} {
+            incr short
+            puts [format "route_repair: %s stays %.3f ns over the clock ceiling" [$iterm getName /] $need]
+        }
+    }
+    set names [dict keys $removed]
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+        foreach name $names {
+            if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+                error "route_repair: clock delay buffer $name was not removed"
+            }
+        }
+    }
+    puts [format "route_repair: %d sinks over the %.2f ns clock ceiling, %d delay buffers removed, %d sinks still over" \
+        [llength $sinks] $ceiling [llength $names] $short]
+}
+
 # Raise the early clock leaves on the routed wires
-# The tree is balanced on global routes, which read a sink's arrival about 0.1 ns off the routed wires. So
-# each leaf whose earliest sink comes more than 0.45 ns before the latest one gets delay buffers at its
-# input, about 0.15 ns each at the slow corner, as long as its own latest sink stays below the latest.
+# Once the late branches are lowered, each leaf whose earliest sink comes more than 0.45 ns before the latest
+# one gets delay buffers at its input, about 0.15 ns each at the slow corner, as long as its own latest sink
+# stays below the latest.
 remove_fill route_repair
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
+lower_late_branches $clock_ceiling
 set leaves [clock_leaves]
 set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
 set earliest [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]]

@@ -186,10 +186,12 @@ proc lower_late_branches {ceiling} {
 # Once the late branches are lowered, each leaf whose earliest sink comes more than 0.45 ns before the latest
 # one gets delay buffers at its input, about 0.15 ns each at the slow corner, as long as its own latest sink
 # stays below the latest.
+# The late branches' delay buffers are removed before incremental routing starts, since remove_buffers inside
+# it stops with GRT-0703 on the merged net. The pin check below destroys that net's wires for rerouting.
+lower_late_branches $clock_ceiling
 remove_fill route_repair
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
-lower_late_branches $clock_ceiling
 set leaves [clock_leaves]
 set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
 set earliest [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]]

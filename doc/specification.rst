@@ -970,7 +970,12 @@ each tap's register net and each gated net, with at most 8 sinks a leaf
 because the kit's fanout limit binds clock nets too. ``axi_clk`` gets its own
 tree from its pin. The branches are balanced by buffers at their heads and
 leaves, on clock arrivals from global routes, since only Metal5 crosses a
-strip and placement estimates miss the detours through the gaps.
+strip and placement estimates miss the detours through the gaps. Global
+routes still read the clock wires of the trunk and the SRAM strips well
+below their extracted capacitance, so each repair round on the routed wires
+first removes the delay buffers on the path of every sink later than
+2.85 ns, from the leaf up, and then adds delay buffers to each leaf whose
+earliest sink comes more than 0.45 ns before the latest one.
 
 The scan enable (6,541 ``SCE`` pins) and the core reset (5,589 ``RESET_B``
 pins) each reach every part of the die, and they are built as trees at

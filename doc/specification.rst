@@ -995,7 +995,7 @@ Size
 ----
 
 The planned size is about 59,000 logic cells at ``LANES`` = 6 (59,834 in
-synthesis in run R13, buffers and ties aside). The first estimate was about 32,000 cells,
+synthesis in runs R13 and R14, buffers and ties aside). The first estimate was about 32,000 cells,
 with ``LANES`` between 6 and 10 to be set after trial synthesis. Trial
 synthesis with 8 lanes gave 64,921 logic cells, because the kit's cells are
 small two- and three-input gates. A lane is about 4,000 cells, the score unit

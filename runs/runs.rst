@@ -244,6 +244,18 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,834
      - 2.734
      - :doc:`route_13`
+   * - R14
+     - ea6e76a
+     - run R13's detailed routing, then the repair rounds onward and the
+       sign-off of both revisions [#r14]_
+     - +0.125
+     - 0.0
+     - +0.008
+     - 0
+     - 0
+     - 59,834
+     - 2.734
+     - :doc:`route_14`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -296,3 +308,8 @@ flow's own figures otherwise.
    final stage, GDS and ECO of 34ebcdd on the same clone, kept stages by their
    input hashes; ``make signoff-base`` and ``make signoff-eco`` of 4f7ab12.
    Both sign-offs passed; the clock check failed on insertion (3.132 ns).
+
+.. [#r14] ``make signoff`` of ea6e76a on run R13's clone, which kept run R13's
+   databases to detailed routing by their input hashes, after a first start
+   of b07cde1 that stopped in the first repair round (GRT-0703). Hold is the
+   worst of both modes at the fast corner. Both sign-offs, both release runs and every project check passed, and the target ended with exit status 0.

@@ -8,146 +8,111 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Routed layout of the base revision, run R13](runs/images/route_13.png)
+![Routed layout of the base revision, run R14](runs/images/route_14.png)
 
-The current RTL mends three faults of release 1.1: the AXI slave answers
-reads and writes on independent response channels and never takes a read
-at the edge of a write's last handshake, its ready and valid outputs fall as
-soon as `axi_rst_n` falls, and the tracking NCO moves a second interpolant to
-the next window instead of dropping one, so that pull-in at exactly 2
-samples a symbol with a sample in every cycle locks. Both revisions were laid
-out again in run R13 (`runs/route_13.rst`) from a clean clone with an empty
-build folder, at 8 threads a stage: the flow of 697e57f from synthesis to
-the second repair round, and the route fix, final stage, GDS and ECO of
-34ebcdd, whose only flow change is in the route fix. `make signoff-base` of
-34ebcdd and `make signoff-eco` of 4f7ab12 then ran on that clone.
+The AXI slave answers reads and writes on independent response channels,
+clears its ready and valid outputs as soon as `axi_rst_n` falls, and the
+tracking NCO moves a second interpolant to the next window when the queue is
+occupied (see the interface description and the specification). The layout
+of this RTL is run R14 (`runs/route_14.rst`): one `make signoff` of commit
+ea6e76a at 8 threads a stage, which kept run R13's databases from synthesis
+to detailed routing by their input hashes (the same RTL, constraints and
+scripts) and built the repair rounds, the route fix, the final stage, the
+GDS and the I/O ECO revision again, then ran the whole sign-off and the
+project's checks of both revisions. The whole target ended with exit status
+0 after 13,828 s, and every `FAIL` line in its log comes from a planted
+fault that its check caught.
 
-Run R13's sign-off: SIGNOFF PASS on `signoff/str.toml` (28 passed) and on `signoff/str_eco.toml` (29 passed, frozen 7 of 7), with `signoff/pending` empty. The project's clock check fails on both
-revisions: the clock insertion delay is 3.132 ns against the 3.0 ns that
-the requirements set, so this layout is **not signed off at its targets**
-and is no release. Every other project check passed. `runs/signoff.csv` is
-run R13's record. The outline is fixed at 3,311.52 x 1,655.64 um of core
-(3,321.12 x 1,670.76 um die, 5,548,794 um2).
+Run R14's sign-off: SIGNOFF PASS on `signoff/str.toml` (28 passed) and on
+`signoff/str_eco.toml` (29 passed, frozen 7 of 7), with `signoff/pending`
+empty, and every project check passed on both revisions. `signoff run ...
+--release` then passed on both revisions (29 and 30 passed, record 16 of 16
+each; excerpts in `runs/reports/r14/`). `runs/signoff.csv` is run R14's
+record. The outline is fixed at 3,311.52 x 1,655.64 um of core (3,321.12 x
+1,670.76 um die, 5,548,794 um2).
 
-Run R13:
+Run R14:
 
-| Target | Limit | Base revision | ECO revision | Source in run R13 |
+| Target | Limit | Base revision | ECO revision | Source in run R14 |
 |---|---|---|---|---|
 | Search pass at the slowest step | at most 28,000 cycles | 27,344 | 27,344 | sign-off bench |
 | Window-to-output latency | at most 8 cycles | 8, 7, 8 (track2, track4, track_below2) | 8, 7, 8 | latency check, synthesized and final netlists |
 | Error-to-NCO latency | at most 7 cycles | 4 | 4 | latency check, synthesized and final netlists |
 | Line and branch coverage | at least 90% | 99.11% and 98.36% | the same | sign-off |
-| Mutants caught | at least 85% of all, 70% of control | 93.3% and 95% | 93.3% and 95% | sign-off |
-| Cells | about 59,000 planned | 59,834 logic cells synthesized; 78,846 placed (fill and decap left out) | the same | synthesis, sign-off |
-| Setup slack, slow corner | at least 0 | +0.053 ns | +0.120 ns | sign-off |
-| Hold slack, both modes | at least 0 | +0.039 ns, fast corner | +0.039 ns | sign-off |
-| Sample input hold, fast corner | at least 0 | +0.086 ns | +0.086 ns | sample hold check |
+| Mutants caught | at least 85% of all, 70% of control | 90.0% and 95% (survivors 0, 3, 23, 103) | the same | sign-off |
+| Cells | about 59,000 planned | 59,834 logic cells synthesized; 78,066 placed (fill and decap left out) | the same | synthesis, sign-off |
+| Setup slack, slow corner | at least 0 | +0.125 ns | +0.125 ns | sign-off |
+| Hold slack, both modes | at least 0 | +0.008 ns, fast corner | +0.008 ns | sign-off |
+| Sample input hold, fast corner | at least 0 | +0.061 ns | +0.061 ns | sample hold check |
 | Slew, capacitance, fan-out | the kit's limits | 0 pins over | 0 pins over | sign-off, every corner and mode |
-| Clock-pin slew, typical corner | at most 150 ps | 141.4 ps | 141.4 ps | sign-off |
-| Clock insertion delay | at most 3.0 ns | **3.132 ns, missed** | **3.132 ns, missed** | clock check |
-| Clock spread | at most 0.6 ns | 0.494 ns | 0.493 ns | clock check |
-| Clock tree and placement of the ECO | unchanged | | frozen 7 of 7 | sign-off |
-| Utilization, spares counted | 54 +/- 2% | 55.1% | 55.1% | floorplan check |
-| Die area | at most 5,549,000 um2 | 5,548,794 um2 | 5,548,794 um2 | sign-off goal |
-| Symbol pins | base: middle third, ECO: north third of the east edge | middle third | north third | floorplan check |
-| Spare clusters | whole, tied, held, within 150 um of all logic | 99 of 99, farthest logic cell 142.6 um | 99 of 99 | spare check |
-| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 2,156 um2, 1,059,720 um2 | 1,059,561 um2 in all | spare check |
-| Cells added or moved by the ECO | under 4% | | 23 of 78,859 cells, 0.029% (0 added, 23 moved, 8 resized, 0 removed) | share check |
-| Static IR drop | 3% per rail | 0.094% | 0.094% | sign-off |
-| Power, workload | | 77.5 mW | 77.6 mW | sign-off |
-| DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
-| Scan shift and four-state reset | pass | 8 chains, 6,538 flops, 198 spare flops out of them; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
-
-Release 1.1 (commit ca8018f, RTL before the three mends) was signed off in
-run R12, whose table follows for comparison; `runs/route_12.rst` holds its
-record, and release 1.0 (commit 423a923, run R9) is in `runs/route_8.rst`.
-
-Release 1.1, run R12:
-
-| Target | Limit | Base revision | ECO revision | Source in run R12 |
-|---|---|---|---|---|
-| Search pass at the slowest step | at most 28,000 cycles | 27,344 | 27,344 | sign-off bench |
-| Window-to-output latency | at most 8 cycles | 8, 7, 8 (track2, track4, track_below2) | 8, 7, 8 | latency check, synthesized and final netlists |
-| Error-to-NCO latency | at most 7 cycles | 4 | 4 | latency check, synthesized and final netlists |
-| Line and branch coverage | at least 90% | 98.8% and 97.7% | 98.8% and 97.7% | sign-off |
-| Mutants caught | at least 85% of all, 70% of control | 93.3% and 95% (survivors 0, 3, 103) | 93.3% and 95% | sign-off |
-| Cells | about 59,000 planned | 59,320 logic cells synthesized; 77,443 placed (fill and decap left out) | the same | synthesis, share check |
-| Setup slack, slow corner | at least 0 | +0.049 ns | +0.049 ns | sign-off |
-| Symbol outputs, setup | at least 0 at the budget | +1.158 ns at 3.3 ns | +0.314 ns at 4.0 ns | sign-off, slow corner |
-| Sample inputs, setup | at least 0 at the budget | in the setup row (all paths) | +1.355 ns at 4.2 ns | sign-off; the ECO's final stage |
-| Hold slack, both modes | at least 0 | +0.052 ns, fast corner | +0.052 ns | sign-off |
-| Sample input hold, fast corner | at least 0 | +0.284 ns | +0.284 ns | sample hold check |
-| Slew, capacitance, fan-out | the kit's limits | 0 pins over | 0 pins over | sign-off, every corner and mode |
-| Clock-pin slew, typical corner | at most 150 ps | 121.98 ps | 121.98 ps | sign-off |
-| Clock insertion delay | at most 3.0 ns | 2.592 ns | 2.592 ns | clock check |
-| Clock spread | at most 0.6 ns | 0.466 ns | 0.464 ns | clock check |
+| Clock-pin slew, typical corner | at most 150 ps | 141.6 ps | 141.6 ps | sign-off |
+| Clock insertion delay | at most 3.0 ns | 2.917 ns (earliest 2.412 ns) | 2.917 ns (earliest 2.412 ns) | clock check |
+| Clock spread | at most 0.6 ns | 0.505 ns | 0.505 ns | clock check |
 | Clock tree and placement of the ECO | unchanged | | frozen 7 of 7 | sign-off |
 | Utilization, spares counted | 54 +/- 2% | 54.9% | 54.9% | floorplan check |
 | Die area | at most 5,549,000 um2 | 5,548,794 um2 | 5,548,794 um2 | sign-off goal |
 | Symbol pins | base: middle third, ECO: north third of the east edge | middle third | north third | floorplan check |
-| Spare clusters | whole, tied, held, within 150 um of all logic | 99 of 99, farthest logic cell 142.6 um | the same | spare check |
-| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 1,880 um2, 1,071,416 um2 | 1,880 um2, 1,071,254 um2 | spare check |
-| Decap against switched capacitance | | 2.978 nF, 6.8 times 0.440 nF a cycle | 2.977 nF, 6.8 times | decap report |
-| Cells added or moved by the ECO | under 4% | | 23 of 77,443 cells, 0.030% (0 added, 23 moved, 1 resized in place, 0 removed) | share check |
-| Static IR drop | 3% per rail | 0.109% VSS, 0.098% VDD | the same | sign-off |
-| Power, workload | | 76.1 mW | 76.2 mW | sign-off |
+| Spare clusters | whole, tied, held, within 150 um of all logic | 99 of 99, farthest logic cell 142.6 um | 99 of 99 | spare check |
+| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 2,214 um2, 1,067,145 um2 | least 2,214 um2, 1,066,998 um2 | spare check |
+| Cells added or moved by the ECO | under 4% | | 23 of 78,079 cells, 0.029% (0 added, 23 moved, 4 resized, 0 removed) | share check |
+| Static IR drop | 3% per rail | 0.099% | 0.099% | sign-off |
+| Power, workload | | 74.1 mW | 74.1 mW | sign-off |
 | DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
-| Scan shift and four-state reset | pass | 8 chains, 6,541 flops, 198 spare flops out of them; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
+| Scan shift and four-state reset | pass | 8 chains, 6,538 flops, 198 spare flops out of them; reset passes on RTL and final netlist | the same on the ECO netlist | scan and reset checks |
+
+Release 1.1 (commit ca8018f, run R12) is recorded in `runs/route_12.rst` and
+release 1.0 (commit 423a923, run R9) in `runs/route_8.rst`; their RTL
+differs from the current one in the AXI slave and the tracking NCO.
 
 ## Status
 
 Closed: the specification, interface description and integration notes, the
 design review table, the bit-exact reference model and its cases, the full
-RTL at six lanes with the mends of the AXI slave and the tracking NCO, the
-self-checking testbench and its test plan, coverage and mutants in CI, the
-constraints for both modes, the fixed outline, the flow from synthesis to
-the GDS (scan enable and core reset trees built at placement, a hand-built
-clock trunk, two repair rounds on the routed wires in both modes and a
-scripted last fix of routed loads, setup paths and slow SRAM inputs), the
-I/O ECO revision as a scripted change on the base's final database with its
-own sign-off configuration, frozen table and share check, the project's own
-checks on both revisions, each with a planted fault that it catches, the
-hand-off views (`make views`, `make views-eco`, see `doc/handoff.rst`),
-releases 1.0 and 1.1, the spare cells and decap of release 1.1, and the
-coarse search study (`runs/reports/coarse_search.txt`).
+RTL at six lanes, the self-checking testbench and its test plan, coverage and
+mutants in CI, the constraints for both modes, the fixed outline, the flow
+from synthesis to the GDS (scan enable and core reset trees built at
+placement, a hand-built clock trunk, two repair rounds on the routed wires in
+both modes that lower late clock branches and raise early leaves, and a
+scripted last fix of routed loads, setup paths, slow SRAM inputs and slow
+clock leaves), the I/O ECO revision as a scripted change on the base's final
+database with its own sign-off configuration, frozen table and share check,
+the project's own checks on both revisions, each with a planted fault that it
+catches, the hand-off views (`make views`, `make views-eco`, see
+`doc/handoff.rst`), the layout of the current RTL at its targets (run R14),
+the spare cells and decap, and the coarse search study
+(`runs/reports/coarse_search.txt`).
 
 Open:
 
-- The clock insertion delay of run R13 is 3.132 ns on the base (ECO
-  3.132 ns too), over the 3.0 ns of the requirements, so the clock check
-  fails and the layout of the current RTL is not signed off at its targets.
-  The tree builder balanced the tree at 2.075 to 2.551 ns on global routes,
-  but every group of registers came out about 0.4 ns later on the extracted
-  wires (run R12's tree did not), and the cause is not found; rerouting the
-  21 trunk nets at twice the width and spacing did not help
-  (`runs/route_13.rst`). The spread, 0.494 ns, is within its limit.
-- `make signoff` has not ended with exit status 0 in one run on the current
-  RTL: run R13's flow was resumed twice after fixes to the route fix, and the
-  two sign-off targets ran on their own, both ending with the clock check's
-  failure.
 - The ECO's frozen exceptions name the 23 symbol port buffers by the
   numbers that the base's port buffering gives them, so they have to be
-  named again after every base layout whose netlist changes.
-- The hand-off views and the `--release` runs were not made again for run
-  R13. The release 1.1 views of run R12 do not match the current RTL.
+  named again after every base layout whose netlist changes before routing.
+- The repair rounds balance the clock on the extracted wires because the
+  tree stage's global-route estimates read the trunk's and the SRAM strips'
+  clock wires at a half to a third of their extracted capacitance
+  (`runs/reports/r14/clock_wires_r13.txt`); the tree stage itself still
+  balances on those estimates. The latest sinks of run R14 (2.917 ns, lane
+  3's power registers) hold no delay buffer that a round could remove, so
+  the insertion margin is 83 ps.
+- Hold has 8 ps left at the fast corner in functional mode on the base.
 - The decap slows routing: each detailed routing pass after repair runs its
-  antenna rounds over the decap (base flow 7,767 s in run R12).
-- Cells that repair upsizes beside locked neighbours can move far among the
-  decap: up to 116.2 um in the first repair round of run R13.
+  antenna rounds over the decap (first repair round 2,743 s in run R14).
+- Cells that repair places beside locked neighbours can move far among the
+  decap: one cell of run R14's first repair round came 943.1 um from the
+  place that repair gave it, and it was not identified.
 - The kit's extra DRC rules are not run (`extra_rules = false`); the tool
   leaves them out of a release of over 10,000 cells, and whole runs do the
   same.
-- Mutants 0, 3 and 103 survive in run R13's base sign-off, where mutant 23
-  was set aside by the tool's rule; in a function-only run of bb5797b it
-  survived too. No port can show them, and `doc/verification.rst` gives
-  the reason for each.
+- Mutants 0, 3, 23 and 103 survive in run R14's sign-off. No port can show
+  them, and `doc/verification.rst` gives the reason for each.
 - The sign-off's gate-level and equivalence checks compare functional mode
   only (`scan_en` and `test_mode` at 0); scan is covered by the project's
   shift simulation.
 - The coarse search misses the rate at roll-off 0.15 below 3 samples a
   symbol even on a full block (4 of 48 signals in the study).
 - Exact repeat of the flow is shown at 8 threads only, in runs R9 to R12
-  (`runs/route_12.rst`, `runs/route_8.rst`); run R13 was not repeated.
+  (`runs/route_12.rst`, `runs/route_8.rst`); runs R13 and R14 were not
+  repeated, and run R14 started from run R13's detailed routing.
 
 ## Building and testing
 
@@ -170,12 +135,12 @@ damaged copy, and `signoff run --early` on the placed database. A run of
 base flow, then the ECO on the base's final database) and then runs the
 whole sign-off and the project's own checks on each (`make signoff-base`,
 then `make signoff-eco`). Every check runs whatever the others give, and the
-target fails if any of them failed. In run R12 (release 1.1) the whole
-target took 13,519 s on 8 threads a stage: the base flow 7,767 s, most of it
-detailed routing and the repair rounds on the routed wires among the decap,
-the ECO 1,216 s, and each revision's sign-off with the project's checks about
-38 minutes. Run R9 (release 1.0, no decap) took 9,816 s. The
-project's checks, each with a planted fault that it catches:
+target fails if any of them failed. In run R12 (release 1.1), from a clean
+checkout, the whole target took 13,519 s on 8 threads a stage: the base flow
+7,767 s, most of it detailed routing and the repair rounds on the routed
+wires among the decap, the ECO 1,216 s, and each revision's sign-off with the
+project's checks about 38 minutes. The project's checks, each with a planted
+fault that it catches:
 
 | Target | Check |
 |---|---|
@@ -190,14 +155,14 @@ project's checks, each with a planted fault that it catches:
 | `check-repair-guard-fails` | the repair rounds' guard finds the nets to route after a round that only resizes |
 
 Single stages are `make synth`, `floorplan`, `pdn`, `global_place`, `scan`,
-`spares`, `place`, `cts`, `repair`, `global_route`, `route`, `route_repair` (both
-rounds), `route_fix`, `final` and `gds` for the base, and `make eco` for the
-ECO revision. A stage runs again when the content of its inputs changes.
-`make views` and `make views-eco` write the hand-off views of each revision
-(see `doc/handoff.rst`), `make cases` regenerates the testbench cases from the
-reference model, `make power-sources` the supply feed points of the
-IR-drop analysis, and `make report-decap` the decap of a final database by
-tile and beside the clock tree and the SRAMs' supply pins.
+`spares`, `place`, `cts`, `repair`, `global_route`, `route`, `route_repair`
+(both rounds), `route_fix`, `final` and `gds` for the base, and `make eco`
+for the ECO revision. A stage runs again when the content of its inputs
+changes. `make views` and `make views-eco` write the hand-off views of each
+revision (see `doc/handoff.rst`), `make cases` regenerates the testbench
+cases from the reference model, `make power-sources` the supply feed points
+of the IR-drop analysis, and `make report-decap` the decap of a final
+database by tile and beside the clock tree and the SRAMs' supply pins.
 `python3 scripts/decap_cap.py` writes the decap cells' capacitance from the
 kit's device models to `doc/decap_cap.txt`. `doc/eco.rst` describes the ECO.
 

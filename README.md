@@ -128,8 +128,8 @@ signoff/str_eco.toml --only lock,design`), the four-state reset simulation
 and its planted fault, the flow through placement with its stop conditions
 and their planted faults, the floorplan check on the placed design and on a
 damaged copy, and `signoff run --early` on the placed database. A run of
-`.ci/run` on a clean clone of commit d6a7549, with `CI=true` and an empty
-`HOME`, passed in 701 s.
+`.ci/run` on a clean clone of commit 1e9615a, with `CI=true` and an empty
+`HOME`, passed in 671 s.
 
 `make signoff` builds both revisions from a clean checkout to the GDS (the
 base flow, then the ECO on the base's final database) and then runs the

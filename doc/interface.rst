@@ -163,7 +163,9 @@ strobes are honoured byte by byte. The slave accepts a write address and write
 data in either order, or together.
 
 An access is in progress from its last handshake until the ``axi_clk`` edge
-after the one at which its response valid rises. ``s_axi_awready``,
+after the one at which its response valid rises. A write whose one half was
+accepted before a core reset is in progress only until its response valid
+rises. ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low while an access is in progress,
 while either domain is in reset, and while the core's reset notice is high.
 ``s_axi_awready`` and ``s_axi_wready`` are also low while a write response
@@ -199,11 +201,15 @@ the read data and ``irq`` then clear at once, without waiting for an edge.
    * - an access accepted while the core then enters reset, not yet answered
      - SLVERR
    * - a write whose address or data alone was accepted before a core reset
-     - SLVERR once the other half is accepted
+     - SLVERR at the first ``axi_clk`` edge after the other half is accepted
 
 The response valid of a register access rises at the second ``axi_clk`` edge
 after its last handshake, and that of a read of an idle score table at the
-fourth.
+fourth. Two accesses are refused by the slave without reaching the core, and
+their SLVERR response valid rises at the first ``axi_clk`` edge after their
+last handshake: a write whose one half was accepted before a core reset, and
+an access whose last handshake falls on the edge at which the readies fall for
+the core's reset notice.
 
 Registers
 ---------

@@ -162,6 +162,34 @@ foreach net [$block getNets] {
 }
 puts "route_fix: $leaf_buffers clock leaves buffered"
 
+# Delay each sample input whose hold slack on the extracted wires is under 0.10 ns at the fast corner
+# The repair rounds raise early clock leaves, and the sample registers' clock rises with them. The flow's
+# extraction also reads that clock earlier than sign-off's: in run R14 it reached u_capture.in_i[1] at
+# 1.35 ns here and at 1.41 ns in sign-off, whose hold slack there was 8 ps. A sg13g2_dlygate4sd3_1 beside the
+# register adds about 0.23 ns at the fast corner and 0.55 ns at the slow one, and those inputs had 1.65 ns
+# of set-up slack at the ECO revision's tighter budget in run R14.
+set sample_cells 0
+foreach port [get_ports {smp_valid smp_i[*] smp_q[*]}] {
+    set register_pin [lindex [get_fanout -from $port -flat -endpoints_only] 0]
+    for {set i 0} {$i <= 2} {incr i} {
+        set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+        if {[llength $paths] == 0} {
+            error "route_fix: no timed path from [get_full_name $port]"
+        }
+        set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+        if {$slack >= 0.10 || $i == 2} break
+        set iterm [sta::sta_to_db_pin $register_pin]
+        lassign [$iterm getAvgXY] found x y
+        set name sample_hold_[incr sample_cells]
+        puts [format "route_fix: %s holds %.3f ns at %s, delayed by %s" [get_full_name $port] $slack \
+            [get_full_name $register_pin] $name]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $register_pin]] \
+            -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    puts [format "route_fix: %s holds %.3f ns" [get_full_name $port] $slack]
+}
+puts "route_fix: $sample_cells delay cells on the sample inputs"
+
 # Size up cells on setup paths that fail on the extracted wires
 # The last repair round times its final changes on estimates. In run R13 a clock gate's enable path read
 # -0.358 ns once routed, through sg13g2_buf_1 fan-out buffers that drove 172 to 206 fF at 0.9 to 1.1 ns edges.

@@ -112,7 +112,9 @@ $(FLOW)/6_2_route.odb: $(FLOW)/route.sha
 
 # Repair in two rounds, each on the extracted wires of the last
 # Extraction writes the typical, slow and fast SPEFs in that order, so the fast one stands for all three.
-$(FLOW)/6_2_route_fast.spef: $(FLOW)/6_2_route.odb flow/extract.tcl flow/routing.tcl
+$(FLOW)/extract.sha: $(FLOW)/6_2_route.odb flow/extract.tcl flow/routing.tcl FORCE
+	$(stamp)
+$(FLOW)/6_2_route_fast.spef: $(FLOW)/extract.sha
 	$(call run,extract,EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/decap_room.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
@@ -120,7 +122,9 @@ $(FLOW)/route_repair.sha: $(FLOW)/6_2_route.odb $(FLOW)/6_2_route_fast.spef flow
 $(FLOW)/6_3_repair.odb: $(FLOW)/route_repair.sha
 	$(call run,route_repair,REPAIR_INPUT=6_2_route REPAIR_OUTPUT=6_3_repair $(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW)/6_3_repair_fast.spef: $(FLOW)/6_3_repair.odb flow/extract.tcl flow/routing.tcl
+$(FLOW)/extract_2.sha: $(FLOW)/6_3_repair.odb flow/extract.tcl flow/routing.tcl FORCE
+	$(stamp)
+$(FLOW)/6_3_repair_fast.spef: $(FLOW)/extract_2.sha
 	$(call run,extract_2,EXTRACT_STAGE=6_3_repair $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/route_repair_2.sha: $(FLOW)/6_3_repair.odb $(FLOW)/6_3_repair_fast.spef flow/route_repair.tcl flow/guard.tcl flow/decap.tcl flow/decap_room.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
@@ -129,7 +133,9 @@ $(FLOW)/6_4_repair.odb: $(FLOW)/route_repair_2.sha
 	$(call run,route_repair_2,REPAIR_INPUT=6_3_repair REPAIR_OUTPUT=6_4_repair $(OPENROAD) flow/route_repair.tcl)
 
 # Fix the last design-rule violations on the routed wires of the last round, by sizing alone where it can
-$(FLOW)/6_4_repair_fast.spef: $(FLOW)/6_4_repair.odb flow/extract.tcl flow/routing.tcl
+$(FLOW)/extract_3.sha: $(FLOW)/6_4_repair.odb flow/extract.tcl flow/routing.tcl FORCE
+	$(stamp)
+$(FLOW)/6_4_repair_fast.spef: $(FLOW)/extract_3.sha
 	$(call run,extract_3,EXTRACT_STAGE=6_4_repair $(OPENROAD) flow/extract.tcl)
 
 $(FLOW)/route_fix.sha: $(FLOW)/6_4_repair.odb $(FLOW)/6_4_repair_fast.spef flow/route_fix.tcl flow/guard.tcl flow/decap.tcl flow/decap_room.tcl flow/platform.tcl $(CONSTRAINTS) FORCE
@@ -142,7 +148,9 @@ $(FLOW)/final.sha: $(FLOW)/6_5_fix.odb flow/final.tcl flow/platform.tcl flow/rou
 $(FLOW)/6_final.odb: $(FLOW)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/stream.py
+$(FLOW)/gds.sha: $(FLOW)/6_final.odb flow/stream.py design.json FORCE
+	$(stamp)
+$(FLOW)/6_final.gds: $(FLOW)/gds.sha
 	$(call run,gds,klayout -b -r flow/stream.py -rd design=str_top -rd def_file=$(FLOW)/6_final.def \
 		-rd gds_file=$@ -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')")
 
@@ -282,7 +290,9 @@ $(ECO_DIR)/6_1_pins.odb: $(ECO_DIR)/pins.sha
 	$(call run,eco_pins,$(ECO_ENV) $(OPENROAD) flow/eco.tcl)
 
 # Extract the moved nets' wires in a session of their own
-$(ECO_DIR)/6_1_pins_fast.spef: $(ECO_DIR)/6_1_pins.odb flow/extract.tcl flow/routing.tcl
+$(ECO_DIR)/extract.sha: $(ECO_DIR)/6_1_pins.odb flow/extract.tcl flow/routing.tcl FORCE
+	$(stamp)
+$(ECO_DIR)/6_1_pins_fast.spef: $(ECO_DIR)/extract.sha
 	$(call run,eco_extract,EXTRACT_STAGE=eco/6_1_pins $(OPENROAD) flow/extract.tcl)
 
 # Repair the sample and symbol paths on the routed wires
@@ -296,7 +306,9 @@ $(ECO_DIR)/final.sha: $(ECO_DIR)/6_2_repair.odb flow/eco_final.tcl $(ECO_SCRIPTS
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/final.sha
 	$(call run,eco_final,$(ECO_ENV) $(OPENROAD) flow/eco_final.tcl)
 
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream.py
+$(ECO_DIR)/gds.sha: $(ECO_DIR)/6_final.odb flow/stream.py design.json FORCE
+	$(stamp)
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/gds.sha
 	$(call run,eco_gds,klayout -b -r flow/stream.py -rd design=str_top -rd def_file=$(ECO_DIR)/6_final.def \
 		-rd gds_file=$@ -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')")
 

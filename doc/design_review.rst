@@ -105,7 +105,9 @@ First review
        sample inputs by about 0.2 ns.
      - low
      - The input delay chain is sized at the fast corner (at least 1.3 ns),
-       about 3.1 ns at the slow corner, inside 5.7 ns of set-up room.
+       about 3.1 ns at the slow corner, inside 5.7 ns of set-up room. The
+       route fix adds a delay cell beside the register of each input whose
+       hold slack on the routed wires is under 0.10 ns at the fast corner.
      - the sample hold check (``make check-sample-hold``) on every final
        database, with the fast corner alone, and fast-corner hold in each
        routed sign-off run and in the ECO's

@@ -137,7 +137,7 @@ The ``[frozen]`` table compares the ECO's final layout with the base's final
 database. It keeps the clock tree with its clock gates, the logic (sizes and
 buffers aside), the place of every cell, the SRAMs included, the pins, the pin
 order and the outline. The ``sym_*`` pins and the 23 symbol port buffers
-(``output16249`` to ``output16271`` on the base of runs R13 and R14, named by the base's
+(``output16249`` to ``output16271`` on the base of runs R13 to R15, named by the base's
 port buffering) are the listed exceptions. The port buffering numbers them,
 so the list must be written again whenever the base's netlist changes. The repair keeps every other cell in its place: a cell
 other than a port buffer that it sized up to a wider master gets its base

@@ -201,11 +201,11 @@ The spare flip-flops are in no scan chain, so they are absent from
 netlists as cells without signal pins, and the spare and tie cells with their
 tie nets.
 
-On run R14's databases, ``make views`` and ``make views-eco`` (their four
+On run R15's databases, ``make views`` and ``make views-eco`` (their four
 sessions each) wrote 1,782 rows (1,287 spare and 495 tie cells), the scan
 order (108 flip-flops in chain 0, and 918 or 919 in each of chains 1 to 7),
 and the timing views of all three corners, each in a session of its own.
-On the ECO revision the model gives 1.502, 2.202 and 3.422 ns from ``clk``
+On the ECO revision the model gives 1.501, 2.201 and 3.420 ns from ``clk``
 to ``sym_valid`` at the fast, typical and slow corners with the ports
 undriven.
 

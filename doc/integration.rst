@@ -143,44 +143,44 @@ repair buffers and the ECO's moved buffers find room beside the cells that
 need them. The later stages remove fill cells only, and the decap under a new
 or resized cell.
 
-.. list-table:: Decap of the final databases of run R14
+.. list-table:: Decap of the final databases of run R15
    :header-rows: 1
 
    * - Figure
      - Base revision
      - ECO revision
    * - decap cells
-     - 86,703 (87,035 placed ahead of detailed routing, less those removed
+     - 86,700 (87,035 placed ahead of detailed routing, less those removed
        for new and resized cells)
-     - 86,691
+     - 86,688
    * - decap area
-     - 1,067,145 um2
-     - 1,066,998 um2
+     - 1,067,112 um2
+     - 1,066,965 um2
    * - capacitance, typical corner
-     - 2.966 nF
+     - 2.965 nF
      - 2.965 nF
    * - least decap in a logic tile of 200 um
      - 2,214 um2
      - 2,214 um2
    * - run
-     - R14
-     - R14 ECO
+     - R15
+     - R15 ECO
 
 The capacitance of each cell is taken from the kit's device models by an AC
 analysis in ngspice (``scripts/decap_cap.py``, which writes
 ``doc/decap_cap.txt``): 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
 ``sg13g2_decap_4`` at the typical corner, 1.20 V and 25 C.
-Run R14's base sign-off power figure of 74.1 mW at 1.20 V and 120 MHz means that
+Run R15's base sign-off power figure of 74.1 mW at 1.20 V and 120 MHz means that
 the block switches 0.429 nF in each cycle (P / (V^2 f)), so the decap holds
 6.9 times the charge that one cycle draws.
 
 A logic tile is a 200 um tile with at least a quarter of its area in rows and
 1,000 um2 of logic cells, and the spare check holds each such tile to at
-least 1,500 um2 of decap and the block to at least 1,000,000 um2. In run R14
+least 1,500 um2 of decap and the block to at least 1,000,000 um2. In run R15
 the least, 2,214 um2, is in the tile at (400, 1200) um from the core origin.
 The decap stands in the same rows as the clock tree's buffers: the nearest
 decap cell is 7.7 um from a clock driver at the median and 47.9 um at most
-(``make report-decap`` on run R14's final databases). The SRAMs' supply pins
+(``make report-decap`` on run R15's final databases). The SRAMs' supply pins
 stand 27 to 31 um from the nearest decap, since no row enters an SRAM's
 keep-out (26.4 um at the sides, 5 um above and below), and 15,700 to 44,700
 um2 of decap lies within 50 um of each SRAM's outline. The ECO area, kept free for the I/O ECO, has no decap.

@@ -939,7 +939,10 @@ Timing budgets
        at the fast corner)
      - at least 1.3 ns of delay on the port side at the fast corner, about
        3.1 ns at the slow corner, inside the 5.7 ns of set-up room at 4.2 ns
-       input delay
+       input delay; on the routed wires, one or two more delay cells beside
+       the register of each input whose hold slack is under 0.10 ns, since
+       the repair rounds raise the registers' leaves and sign-off's
+       extraction reads their clock later than the flow's
    * - scan ports, shift hold
      - minimum delays of 0 against the mean clock arrival, while the first
        flop of a chain may sit on a late leaf (an SRAM read register, about
@@ -995,7 +998,7 @@ Size
 ----
 
 The planned size is about 59,000 logic cells at ``LANES`` = 6 (59,834 in
-synthesis in runs R13 and R14, buffers and ties aside). The first estimate was about 32,000 cells,
+synthesis in runs R13 to R15, buffers and ties aside). The first estimate was about 32,000 cells,
 with ``LANES`` between 6 and 10 to be set after trial synthesis. Trial
 synthesis with 8 lanes gave 64,921 logic cells, because the kit's cells are
 small two- and three-input gates. A lane is about 4,000 cells, the score unit

@@ -258,6 +258,10 @@ runs and stays a survivor in others.
      - 27 of 30
      - 19 of 20
      - 0, 3, 23, 103 (10 mutants set aside by the tool's rule and redrawn)
+   * - whole sign-off and release run of the base, run R15
+     - 27 of 30
+     - 19 of 20
+     - 0, 3, 23, 103 (10 mutants set aside by the tool's rule and redrawn)
 
 Mutants that no port can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

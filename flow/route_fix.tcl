@@ -165,7 +165,7 @@ puts "route_fix: $leaf_buffers clock leaves buffered"
 # Delay each sample input whose hold slack on the extracted wires is under 0.10 ns at the fast corner
 # The repair rounds raise early clock leaves, and the sample registers' clock rises with them. The flow's
 # extraction also reads that clock earlier than sign-off's: in run R14 it reached u_capture.in_i[1] at
-# 1.35 ns here and at 1.41 ns in sign-off, whose hold slack there was 8 ps. A sg13g2_dlygate4sd3_1 beside the
+# 1.30 ns here and at 1.36 ns in sign-off, whose hold slack there was 8 ps. A sg13g2_dlygate4sd3_1 beside the
 # register adds about 0.23 ns at the fast corner and 0.55 ns at the slow one, and those inputs had 1.65 ns
 # of set-up slack at the ECO revision's tighter budget in run R14.
 set sample_cells 0

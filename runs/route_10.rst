@@ -239,7 +239,7 @@ It counted every scan flop of the netlist as one that the chains must hold,
 the 198 spare flops too. Commit cf84701 leaves the spare flops out of that
 count, and reports them apart. The check itself still wants every other
 scan flop in a chain, and the spare check holds that no spare is in one. The
-fixed check then passed on run R10's base netlist, run by hand outside
+fixed check then passed on run R10's base netlist, run outside
 ``make signoff``, and the ECO revision's check in run R10's ``make signoff``
 ran with it.
 
@@ -260,7 +260,7 @@ same figures as run R10's, and its route fix buffered the two leaves:
 On its base final database the spare check passed (99 of 99 clusters, the
 tie-high nets held, least logic tile 1,880 um2). Run R11 was in the ECO's
 repair stage when this record was written. Its ECO was later completed,
-and the sign-off of both revisions was run by hand on its databases, without
+and the sign-off of both revisions was run outside make on its databases, without
 ``--record``: every check passed but ``record``, which compared the figures
 with run R9's record (cell area and power grew with the new cells), and the
 clock-pin slew was 121.98 ps. Run R12, the clean ``make signoff`` of release
@@ -272,7 +272,7 @@ Run R10's ECO
 The ECO on run R10's base moved the 23 symbol port buffers and removed 14
 decap cells for them. Its sign-off gave the base's verdict, the clock-pin
 slew alone failing, with the frozen table passing (7 of 7). The share check
-and the ECO's floorplan check were run by hand on its databases:
+and the ECO's floorplan check were run outside make on its databases:
 
 .. code-block:: text
 

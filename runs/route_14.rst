@@ -18,7 +18,7 @@ stage:
    project's checks of both revisions.
 
 While make ran the ECO revision, the four sessions of ``make views`` ran on
-the base's final database by hand, with the same commands, and ``signoff
+the base's final database outside make, with the same commands, and ``signoff
 run ... --release`` ran on each revision after its ``--record`` run.
 
 Sign-off

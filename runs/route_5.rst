@@ -21,7 +21,7 @@ Metal5 crosses a strip, so such nets detour through the gaps. The tree stage
 balanced on placement estimates, which read the routed arrivals of run R4
 0.48 ns early on average and correlated with them by 0.18. Global routes of
 the same tree read them 0.16 ns early and correlated by 0.92. The tree stage
-now builds a trunk by hand (a root at the clock pin, six buffers and twelve
+now builds its own trunk (a root at the clock pin, six buffers and twelve
 taps, each at the centre of a group of sinks within one band between strips)
 and balances on global routes. The repair rounds on the routed wires raise
 the leaves whose sinks come more than 0.45 ns before the latest one.

@@ -210,7 +210,7 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - :doc:`route_10`
    * - R11
      - 472ec8d
-     - from run R10's detailed routing, both revisions; sign-off by hand
+     - from run R10's detailed routing, both revisions; sign-off outside make
        without ``--record`` [#r11]_
      - +0.049
      - 0.0
@@ -256,6 +256,19 @@ Liberty views of the SRAMs and on placement estimates of the wires.
      - 59,834
      - 2.734
      - :doc:`route_14`
+   * - R15
+     - 160259a
+     - run R14's second repair round, then the route fix with the sample
+       inputs' delay cells onward and the sign-off of both revisions
+       [#r15]_
+     - +0.103
+     - 0.0
+     - +0.037
+     - 0
+     - 0
+     - 59,834
+     - 2.734
+     - :doc:`route_15`
 
 Area is the synthesized cell area with the SRAMs (1.881 mm2 of it). From run
 R1 on, slack and DRC are the sign-off's where a sign-off run was made, and the
@@ -313,3 +326,10 @@ flow's own figures otherwise.
    databases to detailed routing by their input hashes, after a first start
    of b07cde1 that stopped in the first repair round (GRT-0703). Hold is the
    worst of both modes at the fast corner. Both sign-offs, both release runs and every project check passed, and the target ended with exit status 0.
+
+.. [#r15] ``make signoff`` of 160259a on a new clone that held a copy of run
+   R14's build folder, which kept run R14's databases to the second repair
+   round by their input hashes, after a first start that extracted again on
+   file dates and was stopped. Hold is the worst of both modes at the fast
+   corner. Both sign-offs, both release runs and every project check passed,
+   and the target ended with exit status 0.

@@ -8,53 +8,55 @@ loop from the best rate, and delivers 10-bit complex samples at two samples a
 symbol to the equalizer. It is built flat in IHP SG13G2 at 120 MHz, with 13
 SRAM macros, and has an AXI4-Lite register interface at 60 MHz.
 
-![Routed layout of the base revision, run R14](runs/images/route_14.png)
+![Routed layout of the base revision, run R15](runs/images/route_15.png)
 
 The AXI slave answers reads and writes on independent response channels,
 clears its ready and valid outputs as soon as `axi_rst_n` falls, and the
 tracking NCO moves a second interpolant to the next window when the queue is
 occupied (see the interface description and the specification). The layout
-of this RTL is run R14 (`runs/route_14.rst`): one `make signoff` of commit
-ea6e76a at 8 threads a stage, which kept run R13's databases from synthesis
-to detailed routing by their input hashes (the same RTL, constraints and
-scripts) and built the repair rounds, the route fix, the final stage, the
-GDS and the I/O ECO revision again, then ran the whole sign-off and the
+of this RTL is run R15 (`runs/route_15.rst`): one `make signoff` of commit
+160259a at 8 threads a stage, which kept run R14's databases from synthesis
+to the second repair round on the routed wires by their input hashes (the
+same RTL, constraints and scripts) and built the route fix, the final stage,
+the GDS and the I/O ECO revision again, then ran the whole sign-off and the
 project's checks of both revisions. The whole target ended with exit status
-0 after 13,828 s, and every `FAIL` line in its log comes from a planted
-fault that its check caught.
+0 after 9,998 s, and every `FAIL` line in its log comes from a
+planted fault that its check caught. Later commits change documents, a
+comment of the route fix and the Makefile's rules for extraction and
+streaming, which now rerun on their inputs' content as the other stages do.
 
-Run R14's sign-off: SIGNOFF PASS on `signoff/str.toml` (28 passed) and on
+Run R15's sign-off: SIGNOFF PASS on `signoff/str.toml` (28 passed) and on
 `signoff/str_eco.toml` (29 passed, frozen 7 of 7), with `signoff/pending`
 empty, and every project check passed on both revisions. `signoff run ...
---release` then passed on both revisions (29 and 30 passed, record 16 of 16
-each; excerpts in `runs/reports/r14/`). `runs/signoff.csv` is run R14's
-record. The outline is fixed at 3,311.52 x 1,655.64 um of core (3,321.12 x
+--release` then passed on both revisions (29 and 30 passed, record
+16 of 16 each; excerpts in `runs/reports/r15/`). `runs/signoff.csv` is run
+R15's record. The outline is fixed at 3,311.52 x 1,655.64 um of core (3,321.12 x
 1,670.76 um die, 5,548,794 um2).
 
-Run R14:
+Run R15:
 
-| Target | Limit | Base revision | ECO revision | Source in run R14 |
+| Target | Limit | Base revision | ECO revision | Source in run R15 |
 |---|---|---|---|---|
 | Search pass at the slowest step | at most 28,000 cycles | 27,344 | 27,344 | sign-off bench |
 | Window-to-output latency | at most 8 cycles | 8, 7, 8 (track2, track4, track_below2) | 8, 7, 8 | latency check, synthesized and final netlists |
 | Error-to-NCO latency | at most 7 cycles | 4 | 4 | latency check, synthesized and final netlists |
 | Line and branch coverage | at least 90% | 99.11% and 98.36% | the same | sign-off |
 | Mutants caught | at least 85% of all, 70% of control | 90.0% and 95% (survivors 0, 3, 23, 103) | the same | sign-off |
-| Cells | about 59,000 planned | 59,834 logic cells synthesized; 78,066 placed (fill and decap left out) | the same | synthesis, sign-off |
-| Setup slack, slow corner | at least 0 | +0.125 ns | +0.125 ns | sign-off |
-| Hold slack, both modes | at least 0 | +0.008 ns, fast corner | +0.008 ns | sign-off |
-| Sample input hold, fast corner | at least 0 | +0.061 ns | +0.061 ns | sample hold check |
+| Cells | about 59,000 planned | 59,834 logic cells synthesized; 78,068 placed (fill and decap left out) | the same | synthesis, sign-off |
+| Setup slack, slow corner | at least 0 | +0.103 ns | +0.125 ns | sign-off |
+| Hold slack, both modes | at least 0 | +0.037 ns, fast corner | +0.037 ns | sign-off |
+| Sample input hold, fast corner | at least 0 | +0.175 ns | +0.175 ns | sample hold check |
 | Slew, capacitance, fan-out | the kit's limits | 0 pins over | 0 pins over | sign-off, every corner and mode |
 | Clock-pin slew, typical corner | at most 150 ps | 141.6 ps | 141.6 ps | sign-off |
-| Clock insertion delay | at most 3.0 ns | 2.917 ns (earliest 2.412 ns) | 2.917 ns (earliest 2.412 ns) | clock check |
-| Clock spread | at most 0.6 ns | 0.505 ns | 0.505 ns | clock check |
+| Clock insertion delay | at most 3.0 ns | 2.916 ns (earliest 2.412 ns) | 2.916 ns (earliest 2.412 ns) | clock check |
+| Clock spread | at most 0.6 ns | 0.504 ns | 0.504 ns | clock check |
 | Clock tree and placement of the ECO | unchanged | | frozen 7 of 7 | sign-off |
 | Utilization, spares counted | 54 +/- 2% | 54.9% | 54.9% | floorplan check |
 | Die area | at most 5,549,000 um2 | 5,548,794 um2 | 5,548,794 um2 | sign-off goal |
 | Symbol pins | base: middle third, ECO: north third of the east edge | middle third | north third | floorplan check |
 | Spare clusters | whole, tied, held, within 150 um of all logic | 99 of 99, farthest logic cell 142.6 um | 99 of 99 | spare check |
-| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 2,214 um2, 1,067,145 um2 | least 2,214 um2, 1,066,998 um2 | spare check |
-| Cells added or moved by the ECO | under 4% | | 23 of 78,079 cells, 0.029% (0 added, 23 moved, 4 resized, 0 removed) | share check |
+| Decap | at least 1,500 um2 in each logic tile, 1,000,000 um2 in all | least 2,214 um2, 1,067,112 um2 | least 2,214 um2, 1,066,965 um2 | spare check |
+| Cells added or moved by the ECO | under 4% | | 23 of 78,081 cells, 0.029% (0 added, 23 moved, 4 resized, 0 removed) | share check |
 | Static IR drop | 3% per rail | 0.099% | 0.099% | sign-off |
 | Power, workload | | 74.1 mW | 74.1 mW | sign-off |
 | DRC and LVS | clean | no marker (the kit's main rules), LVS 11 of 11 items | the same | sign-off |
@@ -71,14 +73,14 @@ design review table, the bit-exact reference model and its cases, the full
 RTL at six lanes, the self-checking testbench and its test plan, coverage and
 mutants in CI, the constraints for both modes, the fixed outline, the flow
 from synthesis to the GDS (scan enable and core reset trees built at
-placement, a hand-built clock trunk, two repair rounds on the routed wires in
+placement, a scripted clock trunk, two repair rounds on the routed wires in
 both modes that lower late clock branches and raise early leaves, and a
-scripted last fix of routed loads, setup paths, slow SRAM inputs and slow
-clock leaves), the I/O ECO revision as a scripted change on the base's final
+scripted last fix of routed loads, setup paths, slow SRAM inputs, slow
+clock leaves and the sample inputs' hold), the I/O ECO revision as a scripted change on the base's final
 database with its own sign-off configuration, frozen table and share check,
 the project's own checks on both revisions, each with a planted fault that it
 catches, the hand-off views (`make views`, `make views-eco`, see
-`doc/handoff.rst`), the layout of the current RTL at its targets (run R14),
+`doc/handoff.rst`), the layout of the current RTL at its targets (run R15),
 the spare cells and decap, and the coarse search study
 (`runs/reports/coarse_search.txt`).
 
@@ -91,19 +93,27 @@ Open:
   tree stage's global-route estimates read the trunk's and the SRAM strips'
   clock wires at a half to a third of their extracted capacitance
   (`runs/reports/r14/clock_wires_r13.txt`); the tree stage itself still
-  balances on those estimates. The latest sinks of run R14 (2.917 ns, lane
+  balances on those estimates. The latest sinks of run R15 (2.916 ns, lane
   3's power registers) hold no delay buffer that a round could remove, so
-  the insertion margin is 83 ps.
-- Hold has 8 ps left at the fast corner in functional mode on the base.
+  the insertion margin is 84 ps.
+- Hold has 37 ps left at the fast corner in both modes, on scan-chain links
+  into the next flop's scan data pin. The flow's extraction read the sample
+  registers' clock 60 ps earlier than the sign-off's in run R14
+  (`runs/route_15.rst`), and the repair rounds hold a margin of 0.05 ns on
+  the flow's extraction.
+- Setup has 103 ps left on the base, on the score unit's clock-gate enable,
+  which read 139 ps on run R14's final database; why its fan-out buffers
+  came 34 ps slower after the route fix's routing was not traced.
 - The decap slows routing: each detailed routing pass after repair runs its
-  antenna rounds over the decap (first repair round 2,743 s in run R14).
+  antenna rounds over the decap (first repair round 2,743 s in run R14,
+  whose repair rounds run R15 kept).
 - Cells that repair places beside locked neighbours can move far among the
   decap: one cell of run R14's first repair round came 943.1 um from the
   place that repair gave it, and it was not identified.
 - The kit's extra DRC rules are not run (`extra_rules = false`); the tool
   leaves them out of a release of over 10,000 cells, and whole runs do the
   same.
-- Mutants 0, 3, 23 and 103 survive in run R14's sign-off. No port can show
+- Mutants 0, 3, 23 and 103 survive in run R15's sign-off. No port can show
   them, and `doc/verification.rst` gives the reason for each.
 - The sign-off's gate-level and equivalence checks compare functional mode
   only (`scan_en` and `test_mode` at 0); scan is covered by the project's
@@ -111,8 +121,9 @@ Open:
 - The coarse search misses the rate at roll-off 0.15 below 3 samples a
   symbol even on a full block (4 of 48 signals in the study).
 - Exact repeat of the flow is shown at 8 threads only, in runs R9 to R12
-  (`runs/route_12.rst`, `runs/route_8.rst`); runs R13 and R14 were not
-  repeated, and run R14 started from run R13's detailed routing.
+  (`runs/route_12.rst`, `runs/route_8.rst`); runs R13 to R15 were not
+  repeated, run R14 started from run R13's detailed routing, and run R15
+  from run R14's second repair round.
 
 ## Building and testing
 

@@ -145,6 +145,17 @@ own; its models give 1.498, 2.200 and 3.433 ns from ``clk`` to
 undriven. ``make views-eco`` wrote the same pin, scan and spare lists from
 the ECO's database, and its models give 1.501, 2.201 and 3.420 ns.
 
+Repeat of the route fix
+-----------------------
+
+42cf773 changes a comment of the route fix, so its stage hash differs from
+160259a's. ``make`` of the ECO's extracted database at 42cf773, on a copy of
+run R15's build folder, ran the route fix again at 8 threads (1,113 s) and
+nothing else: it wrote a ``6_5_fix.odb`` byte-identical to run R15's, so the
+final stage's input hash was unchanged and every later stage kept run R15's
+results. The extraction rules of e02f446 kept run R14's SPEFs by their
+input hashes in the same make.
+
 Run time
 --------
 

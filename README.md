@@ -24,6 +24,9 @@ project's checks of both revisions. The whole target ended with exit status
 planted fault that its check caught. Later commits change documents, a
 comment of the route fix and the Makefile's rules for extraction and
 streaming, which now rerun on their inputs' content as the other stages do.
+The route fix of 42cf773, run again on run R15's inputs, wrote a database
+byte-identical to run R15's, so every later stage keeps run R15's results
+by their input hashes.
 
 Run R15's sign-off: SIGNOFF PASS on `signoff/str.toml` (28 passed) and on
 `signoff/str_eco.toml` (29 passed, frozen 7 of 7), with `signoff/pending`
@@ -123,7 +126,8 @@ Open:
 - Exact repeat of the flow is shown at 8 threads only, in runs R9 to R12
   (`runs/route_12.rst`, `runs/route_8.rst`); runs R13 to R15 were not
   repeated, run R14 started from run R13's detailed routing, and run R15
-  from run R14's second repair round.
+  from run R14's second repair round. Only run R15's route fix was run
+  again, at 42cf773, and it wrote a byte-identical database.
 
 ## Building and testing
 
@@ -139,8 +143,8 @@ signoff/str_eco.toml --only lock,design`), the four-state reset simulation
 and its planted fault, the flow through placement with its stop conditions
 and their planted faults, the floorplan check on the placed design and on a
 damaged copy, and `signoff run --early` on the placed database. A run of
-`.ci/run` on a clean clone of commit 1e9615a, with `CI=true` and an empty
-`HOME`, passed in 671 s.
+`.ci/run` on a clean clone of commit 42cf773, with `CI=true` and an empty
+`HOME`, passed in 812 s.
 
 `make signoff` builds both revisions from a clean checkout to the GDS (the
 base flow, then the ECO on the base's final database) and then runs the

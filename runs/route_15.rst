@@ -149,8 +149,9 @@ Repeat of the route fix
 -----------------------
 
 42cf773 changes a comment of the route fix, so its stage hash differs from
-160259a's. ``make`` of the ECO's extracted database at 42cf773, on a copy of
-run R15's build folder, ran the route fix again at 8 threads (1,113 s) and
+160259a's. ``make`` of two SPEF targets at 42cf773 (the second repair
+round's and the ECO's pin move's), on a copy of run R15's build folder, ran
+the route fix again at 8 threads (1,113 s) and
 nothing else: it wrote a ``6_5_fix.odb`` byte-identical to run R15's, so the
 final stage's input hash was unchanged and every later stage kept run R15's
 results. The extraction rules of e02f446 kept run R14's SPEFs by their
